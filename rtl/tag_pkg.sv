@@ -10,6 +10,12 @@ package tag_pkg;
   // latency from the jet's last word to its decision
   localparam int LATENCY = 120;
 
+  // edges from a header to the front end's feature hand-over
+  localparam int FE_LATENCY = 46;
+
+  // edges from a header to the array hand-over to the pool and head
+  localparam int ARR_LATENCY = 82;
+
   // crossing
   localparam int CROSSING_SLOTS = 24;
   localparam int HEADER_SPACING = 25;
