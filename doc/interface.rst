@@ -280,10 +280,12 @@ Ring status (0x022):
 bit  meaning
 ==== ==================================================================
 0    a command is in flight to the core
-1    the last command was refused, by the ring or by the core
+1    the last command was refused, by the ring or by the core; a write to
+     the command register that the ring rejects counts as a refused command
 2    locked: shadow writes and commands are rejected
-3    every shadow parameter register has been written since the core
-     status last showed a core reset
+3    every shadow parameter register has been written since the ring
+     reset or since the core-reset bit last rose in the ring's copy of the
+     core status, whichever came later
 4    core status valid: a response has arrived since the ring reset
 ==== ==================================================================
 
@@ -377,13 +379,15 @@ reset            minimum length effect
                                 the handshake, the ring's copy of the core status and
                                 its counter, and the register-written marks. The core
                                 also clears a pending swap, so no swap follows until
-                                the ring arms again. The shadow registers and a running
-                                swap are kept.
+                                the ring arms again. The shadow registers, the SRAM
+                                buffer and address, and a running swap are kept.
 ================ ============== ========================================================
 
 Both resets assert asynchronously and act on the logic within two cycles of
 their own clock. Each is released three cycles after its pin rises and the
-logic runs from the fourth. A word on ``jet_data``, a run boundary or a ring
+logic runs from the fourth. A ring byte sampled after ``ring_rst_n`` falls is
+never executed, so a frame that the reset cuts writes nothing, while a frame
+whose data byte came before the fall completes. A word on ``jet_data``, a run boundary or a ring
 byte sampled at one of the first four edges of its clock after the reset pin
 rises is ignored and not counted. One sampled at the fifth edge or later is
 taken. A request that the ring holds through a core reset is executed after

@@ -895,11 +895,11 @@ def run_ring(scenario, sets):
         if count <= 3:
             scenario.read(target)
         elif count == 4:
-            scenario.either(target, old, 0)
-            model.registers[target] = None
+            scenario.read(target)
         else:
-            scenario.either(target, old, new)
-            model.registers[target] = None
+            model.registers[target] = new
+            model.param_marks.add(target)
+            scenario.read(target)
         scenario.read(REJECTED_WRITES)
     scenario.counters()
 

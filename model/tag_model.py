@@ -618,6 +618,8 @@ class Watchet:
             return "ignored"
         if self.locked():
             self.rejected = min(self.rejected + 1, 255)
+            if address == COMMAND_REG:
+                self.last_refused = True
             return "rejected"
         if address < 0x20:
             self.buffer[address] = value
