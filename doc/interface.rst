@@ -297,7 +297,7 @@ The ring holds a request (command, address and buffer) until the core
 acknowledges it, and the core holds its response (outcome, core status and
 read data) until the ring drops the request. With no command waiting, the
 ring sends a status request, so the ring's copy of the core status
-(registers 0x023 to 0x026) is renewed about every 40 ns. Each response shows
+(registers 0x023 to 0x026) is renewed about every 30 ns at 200 MHz. Each response shows
 the core's state after the request was executed.
 
 The ring is *locked* while no response has arrived since the ring reset,
@@ -390,8 +390,10 @@ never executed, so a frame that the reset cuts writes nothing, while a frame
 whose data byte came before the fall completes. A word on ``jet_data``, a run boundary or a ring
 byte sampled at one of the first four edges of its clock after the reset pin
 rises is ignored and not counted. One sampled at the fifth edge or later is
-taken. A request that the ring holds through a core reset is executed after
-the reset, as a new one.
+taken. A request that the ring holds through a core reset is executed as a
+new one, 16 core cycles after the reset ends, so that a response acknowledged
+just before the reset is not rewritten while the ring still reads it. The
+core executes no request while it sees the ring in reset.
 
 Tile ports
 ----------
