@@ -1,0 +1,19 @@
+module tile_csa #(
+  parameter int WIDTH = 24
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-2:0] majority;
+
+  assign sum = a ^ b ^ c;
+  assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+
+  // the carry out of the top bit is dropped, so the pair stays modulo 2^WIDTH
+  assign carry = {majority, 1'b0};
+
+endmodule
