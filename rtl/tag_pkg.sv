@@ -1,7 +1,7 @@
 package tag_pkg;
 
   // sizing
-  localparam int LANES = 32;
+  localparam int LANES = 24;
   localparam int GROUPS = LANES / 8;
   localparam int STEPS_L1 = 12 / GROUPS;
   localparam int STEPS_L23 = 24 / GROUPS;
