@@ -83,7 +83,7 @@ def percentile(values, fraction):
     return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))]
 
 
-def fit(raw):
+def fit(raw, scale_floor=128):
     """Bias, scale and shift that spread raw sums over 0 to 255, or None."""
     low = percentile(raw, 0.2)
     high = percentile(raw, 0.97)
@@ -94,7 +94,7 @@ def fit(raw):
     chosen = None
     for shift in range(32):
         scale = int(round(250 * (1 << shift) / top))
-        if 128 <= scale <= 255:
+        if scale_floor <= scale <= 255:
             chosen = (scale, shift)
             break
     if chosen is None:
@@ -114,8 +114,11 @@ def weighted_sums(rng, inputs, width, low, high):
     return weights, [sum(w * x for w, x in zip(weights, row)) for row in inputs]
 
 
-def calibrated_set(seed, jets, feature_shift=(2, 3, 3)):
-    """A set whose activations spread over 0 to 255 on the given jets."""
+def calibrated_set(seed, jets, feature_shift=(2, 3, 3), weight_limit=40, scale_floor=128):
+    """A set whose activations spread over 0 to 255 on the given jets.
+
+    Small weights with a scale floor of 16 give shifts of a few bits, so that
+    the low product bits of the convolutions reach the outputs."""
     rng = random.Random(seed)
     params = ParameterSet()
     params.feature_shift = list(feature_shift)
@@ -126,7 +129,7 @@ def calibrated_set(seed, jets, feature_shift=(2, 3, 3)):
         channels = INPUT_CHANNELS[layer]
         for output in range(CHANNELS):
             for _ in range(400):
-                weights = [[rng.randint(-40, 40) for _ in range(3)] for _ in range(channels)]
+                weights = [[rng.randint(-weight_limit, weight_limit) for _ in range(3)] for _ in range(channels)]
                 raw = []
                 for rows, kept in zip(activations, kepts):
                     for position in range(kept):
@@ -137,7 +140,7 @@ def calibrated_set(seed, jets, feature_shift=(2, 3, 3)):
                                 if 0 <= neighbour < kept:
                                     total += weights[channel][tap] * rows[neighbour][channel]
                         raw.append(total)
-                fitted = fit(raw)
+                fitted = fit(raw, scale_floor)
                 if fitted:
                     break
             else:
@@ -673,6 +676,17 @@ def run_values(scenario, sets):
     stream = Stream()
     edge = 20
     for jet in extreme_jets(rng) + [random_jet(rng, c) for c in (16, 24, 6, 1, 0, 16)]:
+        stream.jet(edge, jet)
+        edge += 25
+    scenario.swap_in(stream)
+
+    # shifts of a few bits, so that a wrong low product bit or a wrong
+    # saturation limit reaches the score
+    scenario.label("fine set")
+    scenario.load(sets["F"])
+    stream = Stream()
+    edge = 20
+    for jet in [random_jet(rng, c) for c in (16, 24, 15, 20, 16, 24, 18, 16, 24, 17, 16, 24)]:
         stream.jet(edge, jet)
         edge += 25
     scenario.swap_in(stream)
@@ -1231,6 +1245,7 @@ def make_sets():
     for seed, name in enumerate("ABCDEF"):
         sets[name] = calibrated_set(100 + seed, jets)
     sets["S"] = saturating_set()
+    sets["F"] = calibrated_set(200, jets, weight_limit=3, scale_floor=16)
     check = [random_jet(rng, rng.choice((1, 6, 12, 16, 24))) for _ in range(80)]
     for name, params in sets.items():
         zeros, full, low, high, distinct = spread_summary(params, check)
@@ -1240,7 +1255,7 @@ def make_sets():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=32, choices=(24, 32))
+    parser.add_argument("--lanes", type=int, default=24, choices=(24, 32))
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--out", default=CASES)
     arguments = parser.parse_args()
