@@ -83,10 +83,10 @@ def percentile(values, fraction):
     return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))]
 
 
-def fit(raw, scale_floor=128):
+def fit(raw, scale_floor=128, high_fraction=0.97):
     """Bias, scale and shift that spread raw sums over 0 to 255, or None."""
     low = percentile(raw, 0.2)
-    high = percentile(raw, 0.97)
+    high = percentile(raw, high_fraction)
     bias = sat(-low, -32768, 32767)
     top = high + bias
     if top <= 0:
@@ -114,11 +114,12 @@ def weighted_sums(rng, inputs, width, low, high):
     return weights, [sum(w * x for w, x in zip(weights, row)) for row in inputs]
 
 
-def calibrated_set(seed, jets, feature_shift=(2, 3, 3), weight_limit=40, scale_floor=128):
+def calibrated_set(seed, jets, feature_shift=(2, 3, 3), weight_limit=40, scale_floor=128, high_fraction=0.97):
     """A set whose activations spread over 0 to 255 on the given jets.
 
     Small weights with a scale floor of 16 give shifts of a few bits, so that
-    the low product bits of the convolutions reach the outputs."""
+    the low product bits of the convolutions reach the outputs, and a lower
+    high_fraction saturates more outputs."""
     rng = random.Random(seed)
     params = ParameterSet()
     params.feature_shift = list(feature_shift)
@@ -140,7 +141,7 @@ def calibrated_set(seed, jets, feature_shift=(2, 3, 3), weight_limit=40, scale_f
                                 if 0 <= neighbour < kept:
                                     total += weights[channel][tap] * rows[neighbour][channel]
                         raw.append(total)
-                fitted = fit(raw, scale_floor)
+                fitted = fit(raw, scale_floor, high_fraction)
                 if fitted:
                     break
             else:
@@ -686,7 +687,7 @@ def run_values(scenario, sets):
     scenario.load(sets["F"])
     stream = Stream()
     edge = 20
-    for jet in [random_jet(rng, c) for c in (16, 24, 15, 20, 16, 24, 18, 16, 24, 17, 16, 24)]:
+    for jet in [random_jet(rng, c) for c in (16, 24, 15, 20, 16, 24, 18, 16, 24, 17, 16, 24) * 4]:
         stream.jet(edge, jet)
         edge += 25
     scenario.swap_in(stream)
@@ -1245,7 +1246,7 @@ def make_sets():
     for seed, name in enumerate("ABCDEF"):
         sets[name] = calibrated_set(100 + seed, jets)
     sets["S"] = saturating_set()
-    sets["F"] = calibrated_set(200, jets, weight_limit=3, scale_floor=16)
+    sets["F"] = calibrated_set(200, jets, weight_limit=3, scale_floor=16, high_fraction=0.9)
     check = [random_jet(rng, rng.choice((1, 6, 12, 16, 24))) for _ in range(80)]
     for name, params in sets.items():
         zeros, full, low, high, distinct = spread_summary(params, check)
