@@ -60,6 +60,7 @@ module tag_frontend
   logic [4:0]                 step_next;
   logic                       busy;
   logic                       run_next;
+  logic                       load_next;
   logic                       op_load;
   logic                       op_turn;
   logic                       op_steer;
@@ -80,9 +81,7 @@ module tag_frontend
   logic [3:0]                 shift_eta;
   logic [3:0]                 shift_phi;
   logic [3:0]                 group_kept;
-  logic                       cordic_work;
   logic                       pt_work;
-  logic [3:0]                 cordic_enable;
   logic [3:0]                 pt_enable;
   logic                       info_clk;
   logic                       load_clk;
@@ -134,6 +133,7 @@ module tag_frontend
   // step sequence
   assign step_next = jet_closed ? 5'd0 : step + 5'd1;
   assign run_next  = jet_closed | (busy & (step != 5'(OUT_STEP)));
+  assign load_next = run_next & (step_next == 5'(LOAD_STEP));
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -146,7 +146,7 @@ module tag_frontend
       op_out   <= 1'b0;
     end else begin
       busy     <= run_next;
-      op_load  <= run_next & (step_next == 5'(LOAD_STEP));
+      op_load  <= load_next;
       op_turn  <= run_next & (step_next >= 5'(TURN_FIRST)) & (step_next <= 5'(TURN_LAST));
       op_steer <= run_next & (step_next >= 5'(STEER_FIRST)) & (step_next <= 5'(STEER_LAST));
       op_scale <= run_next & (step_next == 5'(SCALE_STEP));
@@ -157,7 +157,7 @@ module tag_frontend
     end
   end
 
-  // shift amounts, registered ahead of the wide fan-out
+  // shift amounts of the lead lane
   always_ff @(posedge core_clk) begin
     if (run_next & (step_next >= 5'(STEER_FIRST)) & (step_next <= 5'(STEER_LAST))) begin
       shift_x <= 4'(step_next - 5'(STEER_FIRST));
@@ -220,18 +220,20 @@ module tag_frontend
 
   // lane groups of four positions, clocked only when they hold kept positions
   for (genvar g = 0; g < 4; g++) begin : g_group
-    assign group_kept[g]    = info_kept > 5'(4 * g);
-    assign cordic_enable[g] = cordic_work & group_kept[g];
-    assign pt_enable[g]     = pt_work & group_kept[g];
+    assign group_kept[g] = info_kept > 5'(4 * g);
+    assign pt_enable[g]  = pt_work & group_kept[g];
   end
 
-  assign cordic_work = op_load | (op_turn & negate) | (op_steer & rotate) | op_scale;
-  assign pt_work     = op_load | (busy & (step <= {1'b0, shift_pt}));
+  assign pt_work = op_load | (busy & (step <= {1'b0, shift_pt}));
 
   fe_cordic u_cordic (
     .core_clk     (core_clk),
+    .core_rst     (core_rst),
     .scan_en      (scan_en),
-    .group_enable (cordic_enable),
+    .group_kept   (group_kept),
+    .rotate       (rotate),
+    .negate       (negate),
+    .load_next    (load_next),
     .load         (op_load),
     .turn         (op_turn),
     .steer        (op_steer),
