@@ -1,8 +1,7 @@
 module head_dense (
   input  logic         core_clk,
   input  logic         scan_en,
-  input  logic [4:0]   step,
-  input  logic [1:0]   tail,
+  input  logic [26:1]  step_next,
   input  logic         arr_valid,
   input  logic         arr_token,
   input  logic [575:0] head_words,
@@ -15,73 +14,130 @@ module head_dense (
   logic [231:0]  head4;
   logic [28:0]   head5;
   logic [63:0]   weight5;
-  logic [11:0]   factor;
   logic [11:0]   factor_next;
+  logic [11:0]   factor;
+  logic [47:12]  lane_factor;
+  logic [3:1]    lane_factor_clk;
   logic [63:0]   operand_next;
   logic [7:0]    lane0_operand;
   logic [63:8]   lane_operand;
   logic [63:0]   operand;
-  logic [19:0]   lane0_product;
-  logic [159:20] lane_product;
   logic [159:0]  product;
   logic [191:0]  lane_addend;
   logic [23:0]   lane0_accumulator;
   logic [191:24] lane_accumulator;
   logic [191:0]  accumulator;
+  logic [23:0]   requant_value_next;
+  logic [7:0]    requant_scale_next;
+  logic [4:0]    requant_shift_next;
   logic [23:0]   requant_value;
   logic [7:0]    requant_scale;
   logic [4:0]    requant_shift;
   logic [7:0]    requant_result;
 
-  logic       pool_phase;
-  logic       layer5_phase;
-  logic       factor_load;
-  logic       operand_load;
-  logic       operand0_load;
-  logic       product_load;
-  logic       product0_load;
-  logic       accumulate_load;
-  logic       accumulate0_load;
-  logic       layer4_open;
-  logic       layer5_open;
-  logic       requant_layer5;
-  logic       requant_load;
-  logic       multiply_load;
-  logic [2:0] input_channel;
-  logic [2:0] layer5_channel;
-  logic [2:0] requant_channel;
+  logic        pool_phase;
+  logic        factor_load;
+  logic        operand_load;
+  logic        operand0_load;
+  logic        product_load;
+  logic        select_load;
+  logic        product0_load;
+  logic        accumulate_load;
+  logic        accumulate0_load;
+  logic [7:0]  layer4_open;
+  logic        layer5_open;
+  logic        requant_layer5;
+  logic        requant_load;
+  logic        multiply_load;
+  logic [7:0]  input_channel;
+  logic [7:0]  high_channel;
+  logic [7:0]  layer5_channel;
+  logic [7:0]  requant_channel;
+
+  // prefix adder, because the flow maps no adders and a ripple carry across
+  // 24 bits does not fit in the cycle
+  function automatic logic [23:0] prefix_sum(input logic [23:0] left, input logic [23:0] right);
+    logic [23:0] half;
+    logic [23:0] generate_bits;
+    logic [23:0] propagate_bits;
+    logic [23:0] generate_next;
+    logic [23:0] propagate_next;
+    half = left ^ right;
+    generate_bits = left & right;
+    propagate_bits = half;
+    for (int span = 1; span < 24; span = 2 * span) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = span; i < 24; i++) begin
+        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return half ^ {generate_bits[22:0], 1'b0};
+  endfunction
+
+  // carry-save step, with the carry word already moved up by one bit
+  function automatic logic [39:0] carry_save(input logic [19:0] first, input logic [19:0] second, input logic [19:0] third);
+    logic [19:0] sum;
+    logic [18:0] carry;
+    sum = first ^ second ^ third;
+    carry = (first[18:0] & second[18:0]) | (first[18:0] & third[18:0]) | (second[18:0] & third[18:0]);
+    return {carry, 1'b0, sum};
+  endfunction
+
+  // lane multiply as a carry-save tree over the 12 multiplicand bits
+  // The weight is sign-extended, so every row adds modulo 2^20.
+  function automatic logic [19:0] lane_multiply(input logic [11:0] multiplicand, input logic [7:0] weight);
+    logic [19:0] row [12];
+    logic [39:0] tree [10];
+    for (int j = 0; j < 12; j++) begin
+      row[j] = multiplicand[j] ? (20'($signed(weight)) << j) : 20'd0;
+    end
+    tree[0] = carry_save(row[0], row[1], row[2]);
+    tree[1] = carry_save(row[3], row[4], row[5]);
+    tree[2] = carry_save(row[6], row[7], row[8]);
+    tree[3] = carry_save(row[9], row[10], row[11]);
+    tree[4] = carry_save(tree[0][19:0], tree[0][39:20], tree[1][19:0]);
+    tree[5] = carry_save(tree[1][39:20], tree[2][19:0], tree[2][39:20]);
+    tree[6] = carry_save(tree[4][19:0], tree[4][39:20], tree[5][19:0]);
+    tree[7] = carry_save(tree[5][39:20], tree[3][19:0], tree[3][39:20]);
+    tree[8] = carry_save(tree[6][19:0], tree[6][39:20], tree[7][19:0]);
+    tree[9] = carry_save(tree[8][19:0], tree[8][39:20], tree[7][39:20]);
+    return 20'(prefix_sum(24'(tree[9][19:0]), 24'(tree[9][39:20])));
+  endfunction
 
   logic parameter_clk;
   logic weight5_clk;
   logic factor_clk;
   logic operand_clk;
   logic operand0_clk;
-  logic product_clk;
-  logic product0_clk;
+  logic select_clk;
+  logic [7:0] product_clk;
   logic accumulate_clk;
   logic accumulate0_clk;
   logic requant_clk;
 
   // schedule, a load at step s happens s edges after the arr_valid edge
-  // and tail t stands for step 24 + t
-  assign pool_phase = (step >= 5'd2) & (step <= 5'd9);
-  assign layer5_phase = (step >= 5'd14) & (step <= 5'd21);
-  assign factor_load = pool_phase | layer5_phase | (tail == 2'd2);
-  assign operand_load = pool_phase;
-  assign operand0_load = pool_phase | layer5_phase;
-  assign product_load = (step >= 5'd3) & (step <= 5'd10);
-  assign product0_load = product_load | ((step >= 5'd15) & (step <= 5'd22));
-  assign accumulate_load = (step >= 5'd4) & (step <= 5'd11);
-  assign accumulate0_load = accumulate_load | ((step >= 5'd16) & (step <= 5'd23));
-  assign layer4_open = (step == 5'd4);
-  assign layer5_open = (step == 5'd16);
-  assign requant_layer5 = (step == 5'd24);
-  assign requant_load = ((step >= 5'd12) & (step <= 5'd19)) | requant_layer5;
-  assign multiply_load = ((step >= 5'd13) & (step <= 5'd20)) | (tail == 2'd1);
-
-  assign input_channel = step[2:0] - 3'd2;
-  assign layer5_channel = step[2:0] - 3'd6;
-  assign requant_channel = requant_layer5 ? 3'd0 : step[2:0] - 3'd4;
+  // Every enable and select below is registered one edge ahead of its step.
+  always_ff @(posedge core_clk) begin
+    pool_phase <= |step_next[9:2];
+    factor_load <= (|step_next[9:2]) | (|step_next[21:14]) | step_next[26];
+    operand_load <= |step_next[9:2];
+    operand0_load <= (|step_next[9:2]) | (|step_next[21:14]);
+    product_load <= |step_next[10:3];
+    select_load <= |step_next[8:1];
+    product0_load <= (|step_next[10:3]) | (|step_next[22:15]);
+    accumulate_load <= |step_next[11:4];
+    accumulate0_load <= (|step_next[11:4]) | (|step_next[23:16]);
+    requant_layer5 <= step_next[24];
+    requant_load <= (|step_next[19:12]) | step_next[24];
+    multiply_load <= (|step_next[20:13]) | step_next[25];
+    input_channel <= step_next[9:2];
+    layer5_channel <= step_next[21:14];
+    requant_channel <= step_next[19:12];
+  end
 
   // active head parameters
   // the shadow registers are on ring_clk and hold still while the token is
@@ -130,13 +186,50 @@ module head_dense (
   // takes the decision, which still reads the score
   assign score = factor[7:0];
 
-  // weights of one input channel for the eight lanes, lane 0 also takes layer 5
-  always_comb begin
-    for (int o = 0; o < 8; o++) begin
-      operand_next[8*o +: 8] = head_words[64*o + 8*input_channel +: 8];
+  // copies of the pool sums for lanes 2 to 7, one per pair of lanes
+  // Each copy has its own clock gate, which keeps synthesis from merging
+  // the copies, and loads only in the layer 4 steps.
+  for (genvar p = 1; p < 4; p++) begin : g_factor
+    clock_gate u_lane_factor_gate (
+      .clk         (core_clk),
+      .enable      (operand_load),
+      .test_enable (scan_en),
+      .gated_clk   (lane_factor_clk[p])
+    );
+
+    always_ff @(posedge lane_factor_clk[p]) begin
+      lane_factor[12*p +: 12] <= factor_next;
     end
-    if (layer5_phase) begin
-      operand_next[7:0] = weight5[8*layer5_channel +: 8];
+  end
+
+  // weights of one input channel for the eight lanes, lane 0 also takes layer 5
+  // The selects are one-hot and none is set outside its phase, so lane 0
+  // simply combines its two sources. Lanes 4 to 7 use a copy of the select
+  // behind its own clock gate.
+  clock_gate u_select_gate (
+    .clk         (core_clk),
+    .enable      (select_load),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    high_channel <= step_next[9:2];
+  end
+
+  always_comb begin
+    operand_next = '0;
+    for (int o = 0; o < 8; o++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (o < 4) begin
+          operand_next[8*o +: 8] = operand_next[8*o +: 8] | (head_words[64*o + 8*i +: 8] & {8{input_channel[i]}});
+        end else begin
+          operand_next[8*o +: 8] = operand_next[8*o +: 8] | (head_words[64*o + 8*i +: 8] & {8{high_channel[i]}});
+        end
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      operand_next[7:0] = operand_next[7:0] | (weight5[8*i +: 8] & {8{layer5_channel[i]}});
     end
   end
 
@@ -165,37 +258,44 @@ module head_dense (
   assign operand = {lane_operand, lane0_operand};
 
   // lane products
-  clock_gate u_product_gate (
-    .clk         (core_clk),
-    .enable      (product_load),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
-  );
+  // Each lane has its own product clock, and the flag that opens its layer 4
+  // sum loads on that clock too, so every lane drives its own copy.
+  for (genvar o = 0; o < 8; o++) begin : g_lane
+    logic        open;
+    logic [11:0] multiplicand;
+    logic [19:0] value;
 
-  clock_gate u_product0_gate (
-    .clk         (core_clk),
-    .enable      (product0_load),
-    .test_enable (scan_en),
-    .gated_clk   (product0_clk)
-  );
-
-  always_ff @(posedge product0_clk) begin
-    lane0_product <= $signed({1'b0, factor}) * $signed(operand[7:0]);
-  end
-
-  always_ff @(posedge product_clk) begin
-    for (int o = 1; o < 8; o++) begin
-      lane_product[20*o +: 20] <= $signed({1'b0, factor}) * $signed(operand[8*o +: 8]);
+    if (o < 2) begin : g_near
+      assign multiplicand = factor;
+    end else begin : g_far
+      assign multiplicand = lane_factor[12*(o/2) +: 12];
     end
+
+    clock_gate u_product_gate (
+      .clk         (core_clk),
+      .enable      (o == 0 ? product0_load : product_load),
+      .test_enable (scan_en),
+      .gated_clk   (product_clk[o])
+    );
+
+    always_ff @(posedge product_clk[o]) begin
+      open <= step_next[4];
+      value <= lane_multiply(multiplicand, operand[8*o +: 8]);
+    end
+
+    assign layer4_open[o] = open;
+    assign product[20*o +: 20] = value;
   end
 
-  assign product = {lane_product, lane0_product};
+  always_ff @(posedge product_clk[0]) begin
+    layer5_open <= step_next[16];
+  end
 
   // lane sums, one per layer 4 output channel
   // lane 0 runs layer 5 once its layer 4 sum has gone to the requantizer
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      if (layer4_open) begin
+      if (layer4_open[o]) begin
         lane_addend[24*o +: 24] = 24'($signed(head4[29*o +: 16]));
       end else begin
         lane_addend[24*o +: 24] = accumulator[24*o +: 24];
@@ -221,12 +321,12 @@ module head_dense (
   );
 
   always_ff @(posedge accumulate0_clk) begin
-    lane0_accumulator <= lane_addend[23:0] + 24'($signed(product[19:0]));
+    lane0_accumulator <= prefix_sum(lane_addend[23:0], 24'($signed(product[19:0])));
   end
 
   always_ff @(posedge accumulate_clk) begin
     for (int o = 1; o < 8; o++) begin
-      lane_accumulator[24*o +: 24] <= lane_addend[24*o +: 24] + 24'($signed(product[20*o +: 20]));
+      lane_accumulator[24*o +: 24] <= prefix_sum(lane_addend[24*o +: 24], 24'($signed(product[20*o +: 20])));
     end
   end
 
@@ -240,15 +340,21 @@ module head_dense (
     .gated_clk   (requant_clk)
   );
 
-  always_ff @(posedge requant_clk) begin
-    requant_value <= accumulator[24*requant_channel +: 24];
-    if (requant_layer5) begin
-      requant_scale <= head5[23:16];
-      requant_shift <= head5[28:24];
-    end else begin
-      requant_scale <= head4[29*requant_channel + 16 +: 8];
-      requant_shift <= head4[29*requant_channel + 24 +: 5];
+  always_comb begin
+    requant_value_next = accumulator[23:0] & {24{requant_layer5}};
+    requant_scale_next = head5[23:16] & {8{requant_layer5}};
+    requant_shift_next = head5[28:24] & {5{requant_layer5}};
+    for (int o = 0; o < 8; o++) begin
+      requant_value_next = requant_value_next | (accumulator[24*o +: 24] & {24{requant_channel[o]}});
+      requant_scale_next = requant_scale_next | (head4[29*o + 16 +: 8] & {8{requant_channel[o]}});
+      requant_shift_next = requant_shift_next | (head4[29*o + 24 +: 5] & {5{requant_channel[o]}});
     end
+  end
+
+  always_ff @(posedge requant_clk) begin
+    requant_value <= requant_value_next;
+    requant_scale <= requant_scale_next;
+    requant_shift <= requant_shift_next;
   end
 
   head_requant u_requant (

@@ -1,7 +1,8 @@
 module head_pool (
   input  logic          core_clk,
+  input  logic          core_rst,
   input  logic          scan_en,
-  input  logic [4:0]    step,
+  input  logic [24:1]   step_next,
   input  logic          arr_valid,
   input  logic [4:0]    arr_kept,
   input  logic [1023:0] tile_res,
@@ -9,12 +10,17 @@ module head_pool (
 );
 
   logic          capture;
-  logic [2:0]    channel;
+  logic          capture_run;
+  logic          select_busy;
+  logic          select_load;
+  logic [3:0]    select_clk;
+  logic [7:0]    channel_next;
   logic [15:0]   kept;
   logic [15:0]   kept_mask;
   logic          mask_clk;
   logic [15:0]   tile_load;
   logic [15:0]   tile_clk;
+  logic [127:0]  tile_next;
   logic [127:0]  tile_byte;
   logic [127:0]  kept_byte;
   logic [39:0]   quarter_next;
@@ -24,8 +30,25 @@ module head_pool (
 
   // one channel per cycle from the arr_valid edge on, while the tiles hold
   // their results, so each position needs only a byte register
-  assign capture = arr_valid | ((step >= 5'd1) & (step <= 5'd7));
-  assign channel = step[2:0];
+  always_ff @(posedge core_clk) begin
+    capture_run <= |step_next[7:1];
+    quarter_load <= |step_next[8:1];
+  end
+
+  assign capture = arr_valid | capture_run;
+
+  // channel select, step modulo 8
+  assign channel_next[0] = ~(|step_next) | step_next[8] | step_next[16] | step_next[24];
+
+  for (genvar c = 1; c < 8; c++) begin : g_channel
+    assign channel_next[c] = step_next[c] | step_next[c + 8] | step_next[c + 16];
+  end
+
+  always_ff @(posedge core_clk) begin
+    select_busy <= core_rst | (|step_next);
+  end
+
+  assign select_load = arr_valid | select_busy;
 
   // kept positions of the jet
   for (genvar n = 0; n < 16; n++) begin : g_kept
@@ -43,22 +66,47 @@ module head_pool (
     kept_mask <= kept;
   end
 
-  for (genvar n = 0; n < 16; n++) begin : g_tile
-    assign tile_load[n] = capture & kept[n];
+  // one copy of the channel select for each quarter of the row
+  // Each copy has its own clock gate, which keeps synthesis from merging
+  // the copies, so that each one can be placed by its four tiles.
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [7:0] channel;
 
-    clock_gate u_tile_gate (
+    clock_gate u_select_gate (
       .clk         (core_clk),
-      .enable      (tile_load[n]),
+      .enable      (select_load),
       .test_enable (scan_en),
-      .gated_clk   (tile_clk[n])
+      .gated_clk   (select_clk[q])
     );
 
-    always_ff @(posedge tile_clk[n]) begin
-      tile_byte[8*n +: 8] <= tile_res[64*n + 8*channel +: 8];
+    always_ff @(posedge select_clk[q]) begin
+      channel <= channel_next;
     end
 
-    // a position past the count holds an older jet's byte or unknown values
-    assign kept_byte[8*n +: 8] = tile_byte[8*n +: 8] & {8{kept_mask[n]}};
+    for (genvar n = 4*q; n < 4*q + 4; n++) begin : g_tile
+      assign tile_load[n] = capture & kept[n];
+
+      always_comb begin
+        tile_next[8*n +: 8] = 8'd0;
+        for (int c = 0; c < 8; c++) begin
+          tile_next[8*n +: 8] = tile_next[8*n +: 8] | (tile_res[64*n + 8*c +: 8] & {8{channel[c]}});
+        end
+      end
+
+      clock_gate u_tile_gate (
+        .clk         (core_clk),
+        .enable      (tile_load[n]),
+        .test_enable (scan_en),
+        .gated_clk   (tile_clk[n])
+      );
+
+      always_ff @(posedge tile_clk[n]) begin
+        tile_byte[8*n +: 8] <= tile_next[8*n +: 8];
+      end
+
+      // a position past the count holds an older jet's byte or unknown values
+      assign kept_byte[8*n +: 8] = tile_byte[8*n +: 8] & {8{kept_mask[n]}};
+    end
   end
 
   // sums of four positions
@@ -70,8 +118,6 @@ module head_pool (
                                + 10'(kept_byte[32*q + 24 +: 8]);
     end
   end
-
-  assign quarter_load = (step >= 5'd1) & (step <= 5'd8);
 
   clock_gate u_quarter_gate (
     .clk         (core_clk),

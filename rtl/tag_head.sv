@@ -26,8 +26,8 @@ module tag_head (
   // the output register loads at arr_valid + LATENCY - ARR_LATENCY - 1 + s_last
   localparam int BASE_WAIT = tag_pkg::LATENCY - tag_pkg::ARR_LATENCY - DECISION_STEP - 2;
 
-  logic [4:0]       step;
-  logic [1:0]       tail;
+  logic [27:1]      step;
+  logic [27:1]      step_next;
   logic             back_load;
   logic             jet_token;
   logic             descriptor_clk;
@@ -49,35 +49,27 @@ module tag_head (
   logic             threshold_load;
   logic [15:0]      decision;
 
-  // step counter, 1 after the edge that samples arr_valid
-  // it stops at step 24 because the next arr_valid edge can come at step 25
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      step <= 5'd0;
-    end else if (arr_valid) begin
-      step <= 5'd1;
-    end else if (step == 5'd24) begin
-      step <= 5'd0;
-    end else if (step != 5'd0) begin
-      step <= step + 5'd1;
+  // one-hot step, bit s set s edges after the arr_valid edge
+  // Steps 25 to 27 overlap the next jet's first steps, so they shift on
+  // without the restart. Every select and enable is decoded from step_next
+  // into a register, one cycle ahead of its use. step_next is all zero in
+  // reset, which also resets those registers.
+  always_comb begin
+    step_next = '0;
+    if (!core_rst) begin
+      step_next[1] = arr_valid;
+      step_next[24:2] = step[23:1] & {23{~arr_valid}};
+      step_next[27:25] = step[26:24];
     end
   end
 
-  // tail counter for steps 25 to 27, which overlap the next jet's first steps
-  assign back_load = (step == 5'd24);
-
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      tail <= 2'd0;
-    end else if (back_load) begin
-      tail <= 2'd1;
-    end else if (tail != 2'd0) begin
-      tail <= tail + 2'd1;
-    end
+    step <= step_next;
   end
 
-  assign decide = (tail == 2'(DECISION_STEP - 24));
-  assign threshold_load = (tail == 2'(DECISION_STEP - 25)) & back_token;
+  assign back_load = step[24];
+  assign decide = step[DECISION_STEP];
+  assign threshold_load = step[DECISION_STEP - 1] & back_token;
 
   // jet descriptor
   clock_gate u_descriptor_gate (
@@ -129,8 +121,9 @@ module tag_head (
 
   head_pool u_pool (
     .core_clk    (core_clk),
+    .core_rst    (core_rst),
     .scan_en     (scan_en),
-    .step        (step),
+    .step_next   (step_next[24:1]),
     .arr_valid   (arr_valid),
     .arr_kept    (arr_kept),
     .tile_res    (tile_res),
@@ -140,8 +133,7 @@ module tag_head (
   head_dense u_dense (
     .core_clk     (core_clk),
     .scan_en      (scan_en),
-    .step         (step),
-    .tail         (tail),
+    .step_next    (step_next[26:1]),
     .arr_valid    (arr_valid),
     .arr_token    (arr_token),
     .head_words   (head_words),
