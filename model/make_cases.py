@@ -784,6 +784,13 @@ def run_swap(scenario, sets):
     scenario.settle()
     scenario.sram_check(0)
 
+    # reading every shadow word after a swap marks none of them written
+    scenario.label("reads do not mark")
+    for address in range(SRAM_WORDS):
+        scenario.sram_check(address, indices=())
+    scenario.command(COMMAND_ARM)
+    scenario.settle()
+
     scenario.label("rearm 64 words")
     image = sets["F"].sram_words(scenario.lanes)
     used = scenario.used_words()

@@ -1,0 +1,41 @@
+Mutants
+=======
+
+``signoff run signoff/tag_top.toml --only mutants`` draws 30 mutants over all
+modules and 20 more in control logic, and runs the ten bench runs against
+each. The first run, on commit c865f90, caught 25 of 30 (83.3%, the bar is
+85%) and 19 of 20 in control logic. It took 716 s on six cores.
+
+Survivors and answers
+---------------------
+
+===== ======================================================== ===============================================
+draw  change                                                   answer
+===== ======================================================== ===============================================
+1     ``tile_csa`` majority input stuck at 0 in bit 1 of one   none possible: in that compressor of the scale
+      compressor of tile 14's scale multiplier                 tree the other two inputs of bit 1 are always 0,
+                                                               so the output cannot change; the proof did not
+                                                               finish on a design of this size
+2     ``cfg_core`` settle count bit 2 stuck at 1, which ends   no test: the wait covers a ring clock as slow as
+      the wait after a core reset after 12 cycles, not 16      125 MHz, and at the 200 MHz of every run the
+                                                               ring takes the response well within 12 cycles
+10    ``tile_round`` saturation limit wrong for shifts below   caught after the fix: the calibrated sets all
+      8 in channel 6 of tile 11                                needed shifts of 12 or more, so a new set with
+                                                               small weights and shifts of 5 to 8 that
+                                                               saturates 9% of the layer-3 outputs was added to
+                                                               the values run, which now fails on this mutant
+19    tile 6's clock gate open outside reset instead of        no test found: a tile whose control state is not
+      during it                                                reset behind a closed gate flushes that state
+                                                               within two edges once the gate opens for a jet,
+                                                               and the first word of the frame reloads it
+26    clock of one shadow register's gate inverted             not visible without delays: the register still
+                                                               loads once per write in zero-delay simulation
+97    (control) ``cfg_core`` write enable stuck at 1, so an    open: the ring run reads each word back after
+      SRAM read command also writes                            writing it, when the written data equals the
+                                                               buffer; a read of a word after a write of
+                                                               another would show it
+===== ======================================================== ===============================================
+
+With the new parameter set the all-modules draw gives 26 of 30 (86.7%),
+checked by running draw 10 alone against the new vectors with the compiled
+mutant bench. Draws 1, 19 and 26 still pass every run, as expected.
