@@ -30,12 +30,14 @@ draw  change                                                   answer
                                                                and the first word of the frame reloads it
 26    clock of one shadow register's gate inverted             not visible without delays: the register still
                                                                loads once per write in zero-delay simulation
-97    (control) ``cfg_core`` write enable stuck at 1, so an    open: the ring run reads each word back after
-      SRAM read command also writes                            writing it, when the written data equals the
-                                                               buffer; a read of a word after a write of
-                                                               another would show it
+97    (control) ``cfg_core`` written-mark enable stuck at 1,   caught after the fix: no run armed after
+      so an SRAM read command also marks its word written      reading shadow words, so the swap run now reads
+                                                               all 64 words after a swap and expects the arm
+                                                               to be refused
 ===== ======================================================== ===============================================
 
-With the new parameter set the all-modules draw gives 26 of 30 (86.7%),
-checked by running draw 10 alone against the new vectors with the compiled
-mutant bench. Draws 1, 19 and 26 still pass every run, as expected.
+With the new parameter set the all-modules draw gives 26 of 30 (86.7%), and
+with the read check the control draw 20 of 20, checked by running draws 10
+and 97 alone against the new vectors with the compiled mutant bench. Draws
+1, 19 and 26 still pass every run, as expected. The draw is made afresh on
+every run, so the figures of a later run stand in the table of runs.
