@@ -250,26 +250,26 @@ drives 0 on ``ring_out_data`` and ``ring_out_frame``. An unmapped address reads
 Register map
 ~~~~~~~~~~~~
 
-================= ===== ================================================================
+================= ====== ================================================================
 address           access content
-================= ===== ================================================================
-0x000 to 0x01F    RW    SRAM buffer, byte i holds bits 8i+7 : 8i of a 256-bit word
-0x020             RW    SRAM word address, bits 5:0
-0x021             W     command: 0x01 write the buffer into the shadow word at the
-                        address, 0x02 read the shadow word at the address into the
-                        buffer, 0x03 arm; other values are ignored
-0x022             R     ring status, see below
-0x023             R     core status, see `Core status`_
-0x024             R     dropped headers, saturating at 255
-0x025             R     dropped constituents, saturating at 255
-0x026             R     ignored run boundaries, saturating at 255
-0x027             R     rejected ring writes, saturating at 255
-0x100 + 32(l−1)   RW    layer l = 1 to 4, channel o = 0 to 7: byte b = 0 bias bits 7:0,
-+ 4o + b                1 bias bits 15:8, 2 scale, 3 shift (bits 4:0)
-0x180 + b         RW    layer 5, the same four bytes
-0x200 + i         RW    threshold of mass bin i = 0 to 15
-0x210 to 0x212    RW    shift_pt, shift_eta, shift_phi (bits 3:0)
-================= ===== ================================================================
+================= ====== ================================================================
+0x000 to 0x01F    RW     SRAM buffer, byte i holds bits 8i+7 : 8i of a 256-bit word
+0x020             RW     SRAM word address, bits 5:0
+0x021             W      command: 0x01 write the buffer into the shadow word at the
+                         address, 0x02 read the shadow word at the address into the
+                         buffer, 0x03 arm; other values are ignored
+0x022             R      ring status, see below
+0x023             R      core status, see `Core status`_
+0x024             R      dropped headers, saturating at 255
+0x025             R      dropped constituents, saturating at 255
+0x026             R      ignored run boundaries, saturating at 255
+0x027             R      rejected ring writes, saturating at 255
+0x100 + 32(l−1)   RW     layer l = 1 to 4, channel o = 0 to 7: byte b = 0 bias bits 7:0,
++ 4o + b                 1 bias bits 15:8, 2 scale, 3 shift (bits 4:0)
+0x180 + b         RW     layer 5, the same four bytes
+0x200 + i         RW     threshold of mass bin i = 0 to 15
+0x210 to 0x212    RW     shift_pt, shift_eta, shift_phi (bits 3:0)
+================= ====== ================================================================
 
 The parameter registers (0x100 to 0x212) are the shadow set. They have no
 reset and keep their values through both resets.
