@@ -1,0 +1,49 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# design
+export DESIGN_NAME = tag_top
+export PLATFORM = asap7
+TOP_SOURCES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT)/designs/tag_top.json)
+
+# The tile is read from its Liberty abstract alone, so its RTL stays out.
+export VERILOG_FILES = $(abspath $(addprefix $(PROJECT)/,$(filter-out rtl/tag_tile.sv rtl/tile_%.sv,$(TOP_SOURCES))))
+export SDC_FILE = $(PROJECT)/constraints/tag_top_func.sdc
+
+# hardened tile and SRAMs
+TILE_ABSTRACT := $(PROJECT)/build/tag_tile/abstract
+export FLOW_MACRO_LEFS = $(FLOW_SRAM_LEF) $(TILE_ABSTRACT)/tag_tile.lef
+export FLOW_MACRO_LIBS = $(FLOW_SRAM_LIB) $(TILE_ABSTRACT)/tag_tile_slow.lib
+export ADDITIONAL_LEFS = $(FLOW_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(FLOW_MACRO_LIBS)
+SYNTH_DEPENDS = $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+# SLVT is left to the timing repair after placement, as in the tile.
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export FLOOR_SRAM_GAP = 24.192
+export FLOOR_TILE_HALO = 1.08
+FLOOR_DEPENDS = $(FLOW_MACRO_LEFS)
+
+# scan
+export SCAN_EXCLUDE = u_core_reset.* u_ring_reset.*
+export SCAN_CHAINS = \
+  scan_in[8] scan_out[8] {u_config.u_core.* u_weights.* u_sequencer.* u_broadcast.* u_head_words.* u_head.* u_reset_pipe.* u_tile_gates.*} \
+  scan_in[9] scan_out[9] {u_frontend.* u_distribute.*} \
+  scan_in[10] scan_out[10] {u_config.u_ring.*}
+export SCAN_FOLLOW = first_stage sync_out
+export SCAN_COLUMN = 10.0
+
+# placement
+export PLACE_DENSITY = 0.60
+export PLACE_PADDING = 1
+export PLACE_MAX_WIRE = 160
+export ROUTE_LAYERS = M2-M7
+export ROUTE_CLOCK_LAYERS = M4-M7
