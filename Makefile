@@ -50,9 +50,11 @@ top-early: tile-abstract
 	$(TOP) early
 
 # checks of every landing
-ci: ci-flow
-	signoff run signoff/tag_tile.toml --only lock,design,bench
-	signoff run signoff/tag_top.toml --only lock,design,bench
+CI_CORES ?= 8
+ci:
+	signoff run signoff/tag_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/tag_top
+	signoff run signoff/tag_tile.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/tag_tile
+	$(MAKE) --no-print-directory ci-flow
 
 # The flow's part of a landing: the tile through placement, held to its
 # floorplan and scan targets, and sign-off's early checks on the placed tile
