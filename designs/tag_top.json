@@ -92,7 +92,8 @@
   "spec": "doc/interface.rst",
   "model": "model/tag_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "tag_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -18,7 +18,28 @@ This is the trial netlist: the full-size RTL, its testbench, the
 constraints, and both levels synthesized and placed. Clock trees, routing,
 GDS and the whole sign-off are not run yet, so nothing is signed off.
 
-TARGETS_TABLE
+| target | limit | measured | run, commit | status |
+|---|---|---|---|---|
+| throughput | one jet per 25 cycles | 25.0 cycles per jet | bench workload, 7b7ddbb | met at RTL |
+| latency, last word to decision | at most 128, the same for every jet | 120 cycles, spread 0 | bench workload, 7b7ddbb | met at RTL |
+| bench runs | all pass | 10 of 10 | `signoff --only lock,design,bench`, 7b7ddbb | met |
+| mutants caught | 85% of 30, 70% of 20 in control | MUTANTS | mutants in CI, CICOMMIT | MUTSTATUS |
+| core clock 1.0 GHz at SS | slack ≥ 0 after sign-off | tile −6.2 ps, top −19.7 ps, placed, ideal clocks | tile-place-24 (c865f90), top-place-2 (491ae96) | open: no clock tree, routing or sign-off yet |
+| tile cells | 24,000 planned | 25,502 placed | tile-place-24, c865f90 | within 6% |
+| top cells | 17,000 planned, corrected to 45,000 | 46,497 placed | top-place-2, 491ae96 | plan corrected |
+| tile utilization | 58% | 56.0% placed, before the tree and repair | tile-place-24, c865f90 | open until routed |
+| channel between tiles | at most 10 µm | 6.48 µm | top-place-2, 491ae96 | met at placement |
+| SLVT share | at most 28% of cells | tile 0.9%, top 1.1%, placed | tile-place-24, top-place-2 | met at placement, open until routed |
+| core skew across tiles | at most 100 ps | not measured | | open: no clock tree |
+| static IR drop | 2% top, 1% tile | not measured | | open |
+| idle and partial power | at most 15% and 55% of full load | not measured | | open |
+| gated flops | at least 90% | tile 99%, top units about 95%, from synthesis of each unit | unit synthesis | open: no script on the final netlist yet |
+
+Nothing is signed off. Open work: clock trees (the tile's own and the top's
+trunk with a gate per tile), timing repair at both corners, routing, GDS, the
+tile's timing views for three corners, the whole `signoff run` on both
+levels, and the project's own scripts for flat timing, scan shift, the
+four-state run, power and the targets above.
 
 ## Documents
 
