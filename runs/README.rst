@@ -19,6 +19,9 @@ bench-bringup top   1fbaa1d bench                                               
 mutants-1     top   c865f90 mutants                                                            mutants.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
+The floorplan check was also run once on a database with a pin moved to the
+wrong edge, and failed as it should (check-floorplan-fault.rst).
+
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from
 550c45c in the operand-select decode. The flow scripts of the placed runs are

@@ -60,11 +60,17 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` (and the mutants) on both
-levels, the tile's flow through global placement with its checks on
-unconstrained endpoints, unmatched constraints, macros and supplies, the
-floorplan and scan check on the placed tile, and `signoff run --early` on the
-placed tile and on the synthesized top.
+It runs `signoff run --only lock,design,bench,mutants` on the top and
+`--only lock,design,bench` on the tile (which the top's bench tests where it
+stands), the tile's flow through placement with its checks on unconstrained
+endpoints, unmatched constraints, illegal macros and unconnected supplies,
+the floorplan and scan check on the placed tile, and `signoff run --early` on
+the placed tile and on the synthesized top. It takes about half an hour on
+eight cores, most of it the mutants and the two syntheses.
+
+The locked limits give planned sizes of 48,000 cells for the tile and 34,000
+for the top, twice the 24,000 and 17,000 of the requirements; the size check
+is run against the locked figures as they stand.
 
 Other targets: `make tile-place`, `make top-place` (on the abstract of the
 placed tile), `make tile-abstract`. Every stage saves a database under
