@@ -131,8 +131,45 @@ never share a register or a word. The neighbour activations are registered at
 the receiving tile, one cycle after the sending tile writes them, and the own
 tap is always used first, which hides that cycle.
 
-Both schedules fit 25 slots. The choice between them is made from the cell
-count of the first synthesis, as the tile size sets the die.
+Both schedules fit 25 slots. The first synthesis gave 25,711 cells with 24
+lanes and 30,016 with 32, so LANES = 24, the count nearest the planned
+24,000, is built.
+
+Tile structure
+--------------
+
+Each lane group has an 8-bit operand register, loaded at the start of its
+MAC slot from the tile's own activations, ``west_in`` or ``east_in`` through
+a select decoded from the bus operation one cycle ahead, and held while the
+group is idle. The neighbour activations are therefore registered on the
+receiving side, in the operand registers, and the own tap takes the round
+result directly, so a layer starts in the slot after its inputs are rounded.
+Each product is formed as radix-4 Booth rows of the signed weight, whose
+constant offsets are folded into the accumulator's start value, and a tree of
+3:2 compressors adds the rows of all groups into the channel's carry-save
+accumulator. No carry propagates in the accumulate loop.
+
+Requantization takes two cycles from registers. The first resolves the
+accumulator, multiplies it by the held scale and adds the rounding half, and
+keeps the product in carry-save form. The second resolves the product,
+shifts it and clamps it into the activations or the results. The tile's seven
+clock gates cover 99% of its flops, and only 11 control flops have a reset.
+
+Front end and head
+------------------
+
+The rotator's sixteen lanes hold the sorted list through the rotation, so the
+next jet is sorted into the sorter while the current one rotates and no
+separate holding buffer is needed. Lane 1 steers the rotation and runs one
+cycle ahead of the other fifteen, and each pair of lanes holds registered
+copies of the direction, selects and shift amounts, so no control signal
+crosses the south band within a lane's adder cycle.
+
+The pool reads one channel of every kept tile per cycle while the tiles hold
+their results, with a copy of its channel select for each quarter of the row.
+The head runs eight multiply-accumulate lanes, each with a product cycle and
+a sum cycle, and a shared requantizer, under a one-hot step whose selects are
+registered one cycle ahead of their use.
 
 Number formats
 --------------
