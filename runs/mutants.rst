@@ -41,3 +41,24 @@ with the read check the control draw 20 of 20, checked by running draws 10
 and 97 alone against the new vectors with the compiled mutant bench. Draws
 1, 19 and 26 still pass every run, as expected. The draw is made afresh on
 every run, so the figures of a later run stand in the table of runs.
+
+Second run, in CI
+-----------------
+
+The head's timing fix (commit 491ae96) changed the text of its expressions,
+so the CI run on commit 9fe40dc drew a new mutant there. It caught 25 of 30
+over all modules and 20 of 20 in control logic, in 462 s on eight cores.
+
+===== ======================================================== ===============================================
+draw  change                                                   answer
+===== ======================================================== ===============================================
+12    ``head_dense`` factor load enable stuck at 1 through     none possible: the factor register then loads in
+      step 26, so the register loads in every cycle            every cycle, but lanes 0 and 1 take products
+                                                               only in the steps after its intended loads, and
+                                                               the decision samples the score before the next
+                                                               load; the proof did not finish
+===== ======================================================== ===============================================
+
+Survivors 1, 2, 20 (the tile gate's reset term, draw 19 before) and 25 (the
+inverted gate clock, draw 26 before) are those of the first run. The miss of
+one mutant against the bar stands in signoff/pending with these reasons.
