@@ -42,23 +42,29 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# The crossings keep their bounds in shift mode, for the same reasons as in
-# functional mode.
+# Both resets assert asynchronously at the pins and are released through
+# reset synchronizers, as in functional mode.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
+# The ring request enters a core synchronizer, and the command, address and
+# word that it carries are held until the acknowledge returns.
 set_max_delay 1000 -ignore_clock_latency -to [get_pins {u_config.u_core.u_request_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {u_config.u_core.u_request_sync.first_stage*/D}]
 set ring_held [get_cells {u_config.u_ring.request_command* u_config.u_ring.request_address* u_config.u_ring.u_buffer.g_byte*stored*}]
 set_max_delay 1000 -ignore_clock_latency -from $ring_held -to [get_clocks core_clk]
 set_false_path -hold -from $ring_held -to [get_clocks core_clk]
 
+# The shadow parameter registers are static whenever the core samples them,
+# because the ring is locked against writing them meanwhile.
 set shadow [get_cells {u_config.u_ring.u_shadow.g_byte*stored*}]
 set_max_delay 1000 -ignore_clock_latency -from $shadow -to [get_clocks core_clk]
 set_false_path -hold -from $shadow -to [get_clocks core_clk]
 
+# The core acknowledge enters a ring synchronizer, and the response is held
+# until the request falls.
 set_max_delay 5000 -ignore_clock_latency -to [get_pins {u_config.u_ring.u_acknowledge_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {u_config.u_ring.u_acknowledge_sync.first_stage*/D}]
 set core_held [get_cells {u_config.u_core.response_*}]
