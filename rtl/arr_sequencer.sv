@@ -171,7 +171,10 @@ module arr_sequencer (
     end
   end
 
-  // jet descriptor
+  // The distribution in the south band loads the same count. Synthesis
+  // would merge the two registers and send this one's loads across the
+  // tile row, so the block is kept.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (fe_valid) begin
       kept <= fe_kept;

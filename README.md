@@ -23,7 +23,7 @@ GDS and the whole sign-off are not run yet, so nothing is signed off.
 | throughput | one jet per 25 cycles | 25.0 cycles per jet | bench workload, 7b7ddbb | met at RTL |
 | latency, last word to decision | at most 128, the same for every jet | 120 cycles, spread 0 | bench workload, 7b7ddbb | met at RTL |
 | bench runs | all pass | 10 of 10 | `signoff --only lock,design,bench`, 7b7ddbb | met |
-| mutants caught | 85% of 30, 70% of 20 in control | MUTANTS | mutants in CI, CICOMMIT | MUTSTATUS |
+| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30, 20 of 20 | CI mutants, 9fe40dc | open: one short of the bar, listed in `signoff/pending` with the reason for each survivor |
 | core clock 1.0 GHz at SS | slack ≥ 0 after sign-off | tile −6.2 ps, top −19.7 ps, placed, ideal clocks | tile-place-24 (c865f90), top-place-2 (491ae96) | open: no clock tree, routing or sign-off yet |
 | tile cells | 24,000 planned | 25,502 placed | tile-place-24, c865f90 | within 6% |
 | top cells | 17,000 planned, corrected to 45,000 | 46,497 placed | top-place-2, 491ae96 | plan corrected |
