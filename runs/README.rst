@@ -15,9 +15,18 @@ tile-place-32 tile  (1)     placed    −14.1    −269.8    −1.5      not run
 tile-place-24 tile  c865f90 placed    −6.2     −40.9     −5.7      not run  not run 3,379      trial-place.rst
 top-place-1   top   c865f90 placed    −176.5   −49,263.2 +12.8     not run  not run 114,064    trial-place.rst
 top-place-2   top   491ae96 placed    −19.7    −82.1     +9.9      not run  not run 113,972    trial-place.rst
+top-place-3   top   ca67003 placed    −24.2    −94.5     +8.7      not run  not run 114,028    trial-place.rst
 bench-bringup top   1fbaa1d bench                                                              bench-bringup.rst
 mutants-1     top   c865f90 mutants                                                            mutants.rst
+mutants-2     top   9fe40dc mutants                                                            mutants.rst
+ci-1          both  ca67003 CI                                                                 this table
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
+
+The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
+passed in 16 minutes on eight cores (bench and mutants of the top, bench
+of the tile, the tile through placement with its checks, the floorplan
+check, and the early runs on the placed tile and the synthesized top), with
+the mutant miss open in signoff/pending.
 
 The floorplan check was also run once on a database with a pin moved to the
 wrong edge, and failed as it should (check-floorplan-fault.rst).
@@ -25,4 +34,4 @@ wrong edge, and failed as it should (check-floorplan-fault.rst).
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from
 550c45c in the operand-select decode. The flow scripts of the placed runs are
-those of the commit that adds the flow.
+those of commit 6bea026, which adds the flow, and its later fixes.

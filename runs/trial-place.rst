@@ -86,6 +86,40 @@ their pin edges facing the gap, signals to M7 and supplies on M9, and all
 eleven scan chains connected from ``scan_in`` to ``scan_out`` through all
 9,400 scan flops.
 
+Top, third placement
+--------------------
+
+The worst path of the second placement ran from ``u_distribute.count`` in
+the south band to the sequencer's SRAM address register in the north band.
+The sequencer holds its own copy of the kept count, but flat synthesis had
+merged the two equal registers into the distribution's, so the sequencer's
+loads crossed the tile row. Commit ca67003 keeps the sequencer's descriptor
+block. Synthesis then merged the other way, the distribution's count into
+the sequencer's register, which placement pulled towards the row, and the
+miss stayed::
+
+    worst slack max -24.2
+    tns max -94.5
+    worst slack min 8.7
+    cells 47057: LVT 14373, RVT 32363, SLVT 321 (0.7%)
+
+    u_sequencer.read_address[1]$_SDFFCE_PP1P_/D  941.30  965.47  -24.17 (VIOLATED)
+    u_frontend.u_input.drop_headers[5]$_SDFFE_PN0P_/D  946.79  954.60   -7.81 (VIOLATED)
+    u_head.u_dense.g_lane[7].value[19]$_DFF_P_/D  946.87  953.01   -6.13 (VIOLATED)
+
+The path is 2.4% of the period, inside the trial target of about 5%. The
+fix that follows from it is to keep the distribution's count as well, so
+that each band has its own register. The floorplan check passed on this
+database with all eleven chains through 9,565 scan flops.
+
+=================== ============ ============ ============
+figure              first        second       third
+=================== ============ ============ ============
+worst slack         −176.5 ps    −19.7 ps     −24.2 ps
+total slack         −49,263 ps   −82 ps       −95 ps
+cells               48,367       46,497       47,057
+SLVT share          5.5%         1.1%         0.7%
+=================== ============ ============ ============
+
 Not run: clock trees, routing, parasitic extraction, the fast corner, hold
-repair, and sign-off's timing. The remaining misses are the sequencer's SRAM
-address and the rotator lanes, each under 2% of the period.
+repair, and sign-off's timing.

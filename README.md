@@ -12,7 +12,14 @@ tile (`tag_tile`) sit under the top (`tag_top`), which also holds two
 
 ![placed top](runs/trial/tag_top_place.png)
 
+The placed top of run top-place-3 (commit ca67003): sixteen tiles in grey,
+the two SRAMs at the centre of the north band, the units' cells in colour
+(`runs/trial/tag_top_place.legend`).
+
 ## Status
+
+Each figure below names its run in `runs/README.rst` and the commit whose
+RTL that run read. The newest is ca67003.
 
 This is the trial netlist: the full-size RTL, its testbench, the
 constraints, and both levels synthesized and placed. Clock trees, routing,
@@ -20,16 +27,16 @@ GDS and the whole sign-off are not run yet, so nothing is signed off.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| throughput | one jet per 25 cycles | 25.0 cycles per jet | bench workload, 7b7ddbb | met at RTL |
-| latency, last word to decision | at most 128, the same for every jet | 120 cycles, spread 0 | bench workload, 7b7ddbb | met at RTL |
-| bench runs | all pass | 10 of 10 | `signoff --only lock,design,bench`, 7b7ddbb | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30, 20 of 20 | CI mutants, 9fe40dc | open: one short of the bar, listed in `signoff/pending` with the reason for each survivor |
-| core clock 1.0 GHz at SS | slack ≥ 0 after sign-off | tile −6.2 ps, top −19.7 ps, placed, ideal clocks | tile-place-24 (c865f90), top-place-2 (491ae96) | open: no clock tree, routing or sign-off yet |
+| throughput | one jet per 25 cycles | 25.0 cycles per jet | bench workload in ci-1, ca67003 | met at RTL |
+| latency, last word to decision | at most 128, the same for every jet | 120 cycles, spread 0 | bench workload in ci-1, ca67003 | met at RTL |
+| bench runs | all pass, 40 s together | 10 of 10; 22.9 s of run time at 4912b0a | ci-1, ca67003 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30, 20 of 20 | ci-1, ca67003 | open: one short of the bar, listed in `signoff/pending` with the reason for each survivor |
+| core clock 1.0 GHz at SS | slack ≥ 0 after sign-off | tile −6.2 ps, top −24.2 ps, placed, ideal clocks | tile-place-24 (c865f90), top-place-3 (ca67003) | open: no clock tree, routing or sign-off yet; within the trial's 5% |
 | tile cells | 24,000 planned | 25,502 placed | tile-place-24, c865f90 | within 6% |
-| top cells | 17,000 planned, corrected to 45,000 | 46,497 placed | top-place-2, 491ae96 | plan corrected |
+| top cells | 17,000 planned, corrected to 45,000 | 47,057 placed | top-place-3, ca67003 | plan corrected |
 | tile utilization | 58% | 56.0% placed, before the tree and repair | tile-place-24, c865f90 | open until routed |
-| channel between tiles | at most 10 µm | 6.48 µm | top-place-2, 491ae96 | met at placement |
-| SLVT share | at most 28% of cells | tile 0.9%, top 1.1%, placed | tile-place-24, top-place-2 | met at placement, open until routed |
+| channel between tiles | at most 10 µm | 6.48 µm | top-place-3, ca67003 | met at placement |
+| SLVT share | at most 28% of cells | tile 0.9%, top 0.7%, placed | tile-place-24, top-place-3 | met at placement, open until routed |
 | core skew across tiles | at most 100 ps | not measured | | open: no clock tree |
 | static IR drop | 2% top, 1% tile | not measured | | open |
 | idle and partial power | at most 15% and 55% of full load | not measured | | open |
