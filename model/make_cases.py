@@ -238,6 +238,38 @@ def carry_set():
     return params
 
 
+def rounding_set():
+    """Shift 1 in every convolution, so that the rounding half is the lowest bit.
+
+    Each channel passes the type feature through three layers on its own tap,
+    with the bias and scale of each layer taken from the table, so that the
+    accumulators of every channel meet all four residues modulo 4 with scales
+    of 1, 2 and 3 as the types vary. The head adds the pooled channels with
+    weights of +1 and -1 and no shift, so that one unit in any position's
+    layer-3 output moves the score."""
+    chains = (((0, 2), (2, 3), (0, 1)), ((0, 2), (1, 1), (1, 3)), ((1, 3), (2, 2), (3, 1)),
+              ((0, 3), (2, 1), (3, 2)), ((2, 1), (1, 3), (1, 2)), ((2, 1), (3, 3), (1, 2)),
+              ((0, 1), (3, 2), (2, 3)), ((3, 1), (3, 2), (1, 3)))
+    params = ParameterSet()
+    for output, chain in enumerate(chains):
+        for layer, (bias, scale) in enumerate(chain):
+            source = 3 if layer == 0 else output
+            params.conv[layer][output] = [[0, int(channel == source), 0] for channel in range(INPUT_CHANNELS[layer])]
+            params.bias[layer][output] = bias
+            params.scale[layer][output] = scale
+            params.shift[layer][output] = 1
+        params.head_hidden[output] = [int(index == output) for index in range(CHANNELS)]
+        params.bias[3][output] = 0
+        params.scale[3][output] = 1
+        params.shift[3][output] = 0
+    params.head_out = [1, -1, -1, 1, 1, -1, -1, 1]
+    params.bias[4][0] = 128
+    params.scale[4][0] = 1
+    params.shift[4][0] = 0
+    params.threshold = [90] * 16
+    return params
+
+
 def spread_summary(params, jets):
     counts = [0] * 256
     scores = []
@@ -748,6 +780,15 @@ def run_values(scenario, sets):
         edge += 25
     scenario.swap_in(stream)
 
+    scenario.label("rounding set")
+    scenario.load(sets["R"])
+    stream = Stream()
+    edge = 20
+    for jet in [random_jet(rng, c) for c in (16, 24, 15, 20, 17, 16, 24, 18, 16, 19) * 3 + (6, 1, 0, 12)]:
+        stream.jet(edge, jet)
+        edge += 25
+    scenario.swap_in(stream)
+
 
 def run_swap(scenario, sets):
     rng = scenario.rng
@@ -1118,6 +1159,33 @@ def run_core_reset(scenario, sets):
     scenario.settle()
     scenario.counters()
 
+    # the request held through a core reset runs at the twentieth edge after
+    # the pin rises (three of release and sixteen of wait), so its response
+    # already counts the stray words of the fifth to seventeenth edges and the
+    # ring's copy goes straight from the old count to the new one
+    scenario.label("first response")
+    stream = Stream()
+    for edge in range(20, 60):
+        stream.put(edge, constituent_word(*random_jet(rng, 1)[1][0]))
+    scenario.core_after_ring()
+    scenario.segment(stream)
+    scenario.ring_after_core()
+    scenario.settle()
+    scenario.counters()
+    before = model.dropped_constituents
+    stream = Stream()
+    stream.reset(20, 8)
+    strays = range(28 + 4, 28 + 17)
+    for edge in strays:
+        stream.put(edge, constituent_word(*random_jet(rng, 1)[1][0]))
+    scenario.together()
+    for _ in range(12):
+        scenario.either(DROPPED_CONSTITUENTS, before, len(strays))
+    scenario.segment(stream)
+    scenario.ring_after_core()
+    scenario.settle()
+    scenario.counters()
+
 
 def run_ring_reset(scenario, sets):
     rng = scenario.rng
@@ -1312,6 +1380,7 @@ def make_sets():
     sets["F"] = calibrated_set(200, jets, weight_range=(-3, 3), scale_floor=16, high_fraction=0.9)
     sets["W"] = calibrated_set(300, jets, weight_range=(20, 127))
     sets["P"] = carry_set()
+    sets["R"] = rounding_set()
     check = [random_jet(rng, rng.choice((1, 6, 12, 16, 24))) for _ in range(80)]
     for name, params in sets.items():
         zeros, full, low, high, distinct = spread_summary(params, check)
