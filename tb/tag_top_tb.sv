@@ -548,8 +548,10 @@ module tag_top_tb;
     ring_done = 1'b0;
     core_done = 1'b0;
 
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    // both resets start high and fall before the first clock edge, because a
+    // simulator gives an asynchronous clear held low from time 0 no edge to act on
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     jet_valid = 1'b0;
     jet_data = 44'd0;
     ctl_run_boundary = 1'b0;
@@ -592,6 +594,11 @@ module tag_top_tb;
     end
 
     fork
+      begin
+        #(core_period / 4.0);
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+      end
       forever begin
         #(core_period / 2.0);
         core_clk = ~core_clk;

@@ -35,8 +35,8 @@ flow that run read.
 | bench runs | all pass, 40 s together | 10 of 10, 17.0 s of run time | bench at ed870a3 | met |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | coverage at ed870a3 | met, in CI |
 | mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | sign-off of tile-route-4, ed870a3 | met |
-| mutants, top | 85% of 30, 70% of 20 in control | 25 of 30, 20 of 20 | ci-1, ca67003 | open, listed in `signoff/pending` |
-| gate-level runs | pass from three random starts and all ones | tile: one check fails from one start | sign-off of tile-route-4 | open, listed |
+| mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | mutants run at 4c08c16 | met |
+| gate-level runs | pass from three random starts and all ones | tile: all pass; top: pass on the synthesized netlist | gatesim on tile-route-4 with the bench of the next commit | tile met, top open until routed |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
 | core clock 1.0 GHz, top | slack ≥ 0 | −218.4 ps after the tree on two reset synchronizer pins, a constraint fault that 06741a8 fixes (+878 ps on the same database); hold +7.6 ps; not routed | top-cts-2, 805629b (flow 5b61635) | open |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4 | within 8% |
@@ -56,8 +56,7 @@ is run against the locked figures as they stand.
 
 Open work, in order: the top's floorplan and placement (the north band's
 logic packs around the SRAMs; runs/top-clock.rst), then its route, GDS and
-whole sign-off; the gate-level runs' reset check from one random start; the
-top's mutant draw; the project's own scripts on the routed top (scan shift,
+whole sign-off; the project's own scripts on the routed top (scan shift,
 four-state, flat timing, power on three workloads, the shares).
 
 ## RTL freeze
