@@ -223,6 +223,13 @@ the tiles' side is the tile-pin arrival plus the routed tile's mean latency
 (195 ps at SS). Inside the tile the tree builder balances the seven gated
 branches against each other.
 
+The SRAMs hang on the trunk beside the nearest tile gate, not on the top's
+tree. Their inputs need 50 ps of hold, and on the tree builder's own macro
+tree they were clocked after the registers that drive them. On the trunk
+they see the clock about as early as the tile pins, some 200 ps before the
+top's registers, which their read data (218 ps after the clock) and their
+input paths both allow.
+
 Resets
 ------
 
@@ -267,7 +274,7 @@ adjacent.
 The tile outline follows from its synthesis. Its cell area (3,182 µm²), with
 the growth of the scan flop swap (102 µm²) and 6% for the tree and repair
 buffers, fills 58% of a core of 6,002 µm². The tile's height is then solved
-so that the whole macro comes out 4:1 with the bands below, which gives
+so that the whole macro comes out 4:1 with the planned bands, which gives
 
 ============================== ==========================
 quantity                       value
@@ -282,6 +289,14 @@ margins                        1.08 µm
 die                            842.4 × 210.6 µm
 ============================== ==========================
 
+The top's north band is then made 16.2 µm taller, 68.04 µm, and the die
+follows at 4:1: 907.2 × 226.8 µm, with row ends of 38.6 µm. The SRAMs block
+M1 to M4 over their 33 µm width, and in the planned band they left 4 µm
+beneath them, so only M6 carried the buses that pass them; the first routed
+trial of the top overflowed there (runs/top-clock.rst). The taller band
+leaves about 21 µm of all horizontal layers under each SRAM. The tile keeps
+the outline solved with the planned band.
+
 The north band holds both SRAMs at its centre (33.25 × 46.8 µm each), their
 pin edges facing a gap of 24.2 µm that holds the read mux and the first
 broadcast register. Around them sit the broadcast registers, the sequencer,
@@ -291,7 +306,9 @@ at its centre and the feature registers of each tile. The broadcast word is
 registered at the SRAM gap and again at the middle of each half of the row,
 so every tile receives it after the same number of registers and no stage
 crosses more than about 210 µm. The feature distribution and the pool's
-channel select follow the same rule.
+channel select follow the same rule. The flow holds the half registers of
+the broadcast word and the pool's four channel selects at those places
+during global placement, since the placer alone pulled them to the SRAMs.
 
 Tiles route on M1 to M6 and have their supply pins on M6 straps. The top
 routes on M1 to M7, with only M7 over the tiles, and its power grid has M7

@@ -61,7 +61,7 @@ $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/$(LEVEL)/pdn.tcl $(LOADER)
 $(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_swap.tcl $(LOADER)
 	$(call stage,flow/scan_swap.tcl,$<,$@)
 
-$(BUILD)/global_place.odb: $(BUILD)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(TIMING_DEPENDS) $(LOADER)
+$(BUILD)/global_place.odb: $(BUILD)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)/anchors.tcl) $(TIMING_DEPENDS) $(LOADER)
 	$(call stage,flow/global_place.tcl,$<,$@)
 
 $(BUILD)/place.odb: $(BUILD)/global_place.odb flow/place.tcl $(TIMING_DEPENDS) $(LOADER)

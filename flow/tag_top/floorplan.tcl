@@ -32,10 +32,12 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 # The die stacks the south band, the tile row and the north band, and is
 # four times as wide as it is high. The ends of the row take what is left.
+# The north band is taller than the one the tile was sized for, so that
+# the east-west buses can pass under the SRAMs (FLOOR_TOP_BAND_NORTH).
 set margin $::env(FLOOR_TOP_MARGIN)
 set channel $::env(FLOOR_CHANNEL)
 set row_y [expr {$margin + $::env(FLOOR_BAND_SOUTH)}]
-set die_height [expr {$row_y + $tile_height + $::env(FLOOR_BAND_NORTH) + $margin}]
+set die_height [expr {$row_y + $tile_height + $::env(FLOOR_TOP_BAND_NORTH) + $margin}]
 set die_width [expr {round($::env(FLOOR_ASPECT) * $die_height / 0.432) * 0.432}]
 set row_width [expr {[llength $tiles] * $tile_width + ([llength $tiles] - 1) * $channel}]
 set row_x [expr {floor(($die_width - $row_width) / 2 / 0.048) * 0.048}]
