@@ -31,6 +31,8 @@ top-cts-1     top   805629b CTS       −211.5   −423.0    +10.0     not run  
 top-cts-2     top   805629b CTS       −218.4   −917.7    +7.6      40,854   not run            top-clock.rst
 top-dens-035  top   805629b placed    −22.8    −119.6    not run   36,339   not run            top-clock.rst
 ci-2          both  805629b CI                                                                 this table
+top-place-4   top   805629b placed    −507.6   −307,584  not run   67,190   not run            top-floorplan.rst
+top-place-5   top   805629b placed    −102.6   −383.9    not run   9        not run            top-floorplan.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -48,8 +50,9 @@ the top's synthesis reads, which 107d83d fixes, and the one before that, at
 The floorplan check was also run once on a database with a pin moved to the
 wrong edge, and failed as it should (check-floorplan-fault.rst).
 
-The overflow of top-cts-2 is that of a global route with five extra
-iterations and congestion allowed, after the flow's own global route had not
+The overflows of top-cts-2, top-dens-035, top-place-4 and top-place-5 are
+those of a global route with five extra iterations and congestion allowed;
+for top-cts-2 it followed the flow's own global route, which had not
 converged in 31 of its 100 iterations.
 
 (2) The sign-off's own routing check found 8,055 markers on that layout,
