@@ -4,6 +4,16 @@ set ::env(FLOW_TREE_BUILT) 1
 load_constraints
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 
+# The incremental router of the repairs below stopped with an edge usage
+# of 65535 (GRT-0228) on the top, so there the tree's non-default rules go.
+if {[info exists ::env(ROUTE_DROP_NDR)] && $::env(ROUTE_DROP_NDR)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # global route
 set reports [file dirname $::env(FLOW_OUT)]/reports
 foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {

@@ -1,5 +1,7 @@
 include = "signoff/tag_top.limits.toml"
 design = "designs/tag_top.json"
+# sixteen tiles flat in the decks and the gate-level runs
+patience = 4
 
 [files]
 synth = "build/tag_top/synth.v"

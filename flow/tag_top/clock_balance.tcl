@@ -65,6 +65,21 @@ proc build_trunk {node input depth index} {
 set ::trunk_depth [expr {$depth - 1}]
 build_trunk [lindex $level 0] $feed 0 0
 
+# each SRAM on the trunk net of the tile gate nearest its clock pin
+foreach sram $::held_srams {
+  set pin [[$sram findITerm clk] getBBox]
+  set nearest {}
+  foreach gate $tile_gates {
+    set distance [expr {abs([$pin xCenter] - ([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2)}]
+    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $gate]
+    }
+  }
+  set net [[[lindex $nearest 1] findITerm CLK] getNet]
+  [$sram findITerm clk] connect $net
+  puts "clock trunk: [$sram getName] on [$net getName], beside [[lindex $nearest 1] getName]"
+}
+
 # The top's own tree hangs on the end of the feed too, so that only the
 # branches below the centre differ between the top and the tiles.
 foreach iterm [$root getITerms] {

@@ -88,4 +88,5 @@ export LEGALIZE_ARGS = -max_displacement {1500 300}
 
 # routing
 export ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4-M7 0.2
+export ROUTE_DROP_NDR = 1
 export SETUP_MARGIN = 10
