@@ -72,6 +72,18 @@ foreach tile $tiles {
 # north edge. Their pins lie on the west edge of the macro, so bank 0 is
 # mirrored and both pin edges face the gap between them.
 set sram_y [expr {$die_height - $margin - $sram_height}]
+
+# The SRAM's pins lie on M4 a whole number of track pitches above its
+# origin, so the origin goes down onto the M4 grid: off it, the pins sat half
+# a pitch between tracks and the detailed router found no way to them
+# (DRT-0418, DRT-0255).
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_pitch [expr {[lindex [$m4_grid getGridPatternY 0] 2] / double($dbu)}]
+set m4_offset [expr {[lindex [$m4_grid getGridPatternY 0] 0] / double($dbu)}]
+set pin [lindex [[[[lindex $srams 0] findITerm addr_in\[0\]] getMTerm] getMPins] 0]
+set pin_box [lindex [$pin getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set sram_y [expr {floor(($sram_y + $pin_centre - $m4_offset) / $m4_pitch + 1e-6) * $m4_pitch - $pin_centre + $m4_offset}]
 set centre [expr {$die_width / 2}]
 set gap $::env(FLOOR_SRAM_GAP)
 lassign $srams west_sram east_sram

@@ -1,0 +1,79 @@
+Top through routing
+===================
+
+The first top run to reach detailed routing, top-route-1, on the placement
+of top-place-5 (top-floorplan.rst), RTL of commit 805629b.
+
+Clock tree
+----------
+
+The SRAMs' clock pins are now held off the tree builder and hung on the
+trunk beside the tile gates 7 and 8, so that they are clocked with the
+tile pins. The trunk was balanced against the top's tree as before::
+
+    clock trunk: u_weights.u_bank_0 on clock_trunk_3_3_out, beside u_tile_gates.tiles\[7\].u_gate.u_icg
+    clock trunk: u_weights.u_bank_1 on clock_trunk_3_4_out, beside u_tile_gates.tiles\[8\].u_gate.u_icg
+    clock balance  5: tile pins 810.9 ps, tile registers 1005.6 ps, top registers 999.5 ps, offset 6.1 ps
+
+Before repair the tree left setup at −265.1 ps and hold at −137.9 ps. Hold
+repair found 1,955 endpoints (6,143 in top-cts-1, where the SRAM inputs
+alone were 512 of them) and inserted 1,011 buffers (11,382 in top-cts-2),
+then stopped short (RSZ-0064)::
+
+    worst slack max -46.84
+    tns max -90.07
+    worst slack min -57.56
+    tns min -1309.30
+
+Global route
+------------
+
+The first global route stage stopped inside the repair, in the incremental
+router::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (817, 323) usage=65535 limit=3300
+
+With the tree's 682 non-default rules taken off before routing (top only),
+the stage ran through. The route converged with no overflow in 15 extra
+iterations (994,125 µm of wire), M4 the fullest layer at 19%. On the
+routed estimate the repair took setup from −270.0 to −163.2 ps (21
+endpoints left, in the pool) and hold repair inserted 1,345 buffers, after
+which its own estimate met hold with its 10 ps margin. After the final
+incremental route the stage's report read::
+
+    worst slack max -202.94
+    tns max -10257.35
+    worst slack min -63.13
+    tns min -33986.92
+
+with some 20 pins over the 320 ps slew limit.
+
+Worst paths on the routed estimate (a separate report on the stage's
+database):
+
+- setup, −210.7 ps: the enables of the west tiles' clock gates (tiles 0 to
+  3) and the feature valid of tiles 0 and 1. The gate enables come from the
+  sequencer's registers near the centre, about 400 µm away, and the gates
+  are clocked from the trunk some 190 ps before the top's registers.
+- hold, −46.6 ps at the fast corner: the pool's per-tile byte registers,
+  which take the tiles' results. The pool is clocked on the top's tree, up
+  to 180 ps after the tile registers at the fast corner, while the two are
+  balanced at the slow corner only.
+
+Detailed route
+--------------
+
+The detailed router stopped at the start of its first iteration::
+
+    [WARNING DRT-0418] Term u_weights.u_bank_0/rd_out[0] has no pins on routing grid
+    ...
+    [ERROR DRT-0255] Maze Route cannot find path of net net35500 in worker of routeBox ( 438900 215460 ) ( 442890 219450 ).
+
+1,001 SRAM pins (every data, address and control pin of both banks) had
+no access point. The SRAM's pins lie on M4 a whole number of pitches above
+its origin, and the taller north band had put the origin, flush with the
+core's north edge at y = 178.920 µm, half an M4 pitch (24 nm) off the track
+grid; in the planned band it had been on it by chance (162.720 µm). The
+floorplan now moves each SRAM down onto the M4 grid (178.896 µm), and the
+top was run again from the floorplan. No other cell's pins were off the
+grid.
