@@ -33,6 +33,7 @@ top-dens-035  top   805629b placed    −22.8    −119.6    not run   36,339   
 ci-2          both  805629b CI                                                                 this table
 top-place-4   top   805629b placed    −507.6   −307,584  not run   67,190   not run            top-floorplan.rst
 top-place-5   top   805629b placed    −102.6   −383.9    not run   9        not run            top-floorplan.rst
+top-route-1   top   805629b GR        −202.9   −10,257   −63.1     0        (3)                top-route.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -58,6 +59,9 @@ converged in 31 of its 100 iterations.
 (2) The sign-off's own routing check found 8,055 markers on that layout,
 because extraction had dropped the router's patches before the database was
 written (tile-route.rst).
+
+(3) The detailed router of top-route-1 stopped at its first iteration: the
+SRAMs' pins were off the M4 track grid (top-route.rst).
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from
