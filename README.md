@@ -10,20 +10,25 @@ jet exactly 120 cycles after its last word. Sixteen placements of one hardened
 tile (`tag_tile`) sit under the top (`tag_top`), which also holds two
 `fakeram7_64x256` weight banks and the configuration ring.
 
-![top after the clock tree](runs/first-pass/tag_top_cts.png)
+![top after placement](runs/first-pass/tag_top_place5.png)
 
-The top after its clock tree in run top-cts-2 (RTL of commit 805629b): sixteen
-routed tiles and the two SRAMs in grey, buffers blue, flops green, clock
-gates red, logic orange (`runs/first-pass/tag_top_cts.legend`). The north
-band's logic sits within about 150 µm of the SRAMs, which is where global
-routing overflows.
+The top after placement in run top-place-5 (RTL of commit 805629b, flow of
+commit aaece5b): sixteen routed tiles and the two SRAMs in grey, coloured by
+unit (`runs/first-pass/tag_top_place5.legend`; `top` is the synthesized
+logic, which keeps no unit name). The north band is 68 µm tall, so that the
+buses pass under the SRAMs, and the half copies of the broadcast word (purple
+blocks over tiles 3 to 4 and 11 to 12) stand at the middle of each half.
 
 ## Status
 
-Nothing is signed off. The tile is routed to GDS and its whole sign-off run
-passes every check but the gate-level runs. The top reached its clock tree,
-and its global route overflows at the centre of the north band, so it has no
-routed layout, no GDS and no whole sign-off run on a layout yet.
+Nothing is signed off. The tile is routed to GDS, and with the bench's reset
+fix its gate-level runs pass too, so every check of its whole sign-off run
+has passed at least once (the whole run on the current commit is under way).
+The top has a new floorplan (a taller north band, the half stages held in
+place, SRAMs on the M4 grid and on the clock trunk) and global routes with no
+overflow; its first detailed route stopped on SRAM pins off the track grid,
+which the floorplan now avoids. It has no routed layout, no GDS and no whole
+sign-off run on a layout yet.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
