@@ -34,6 +34,7 @@ ci-2          both  805629b CI                                                  
 top-place-4   top   805629b placed    −507.6   −307,584  not run   67,190   not run            top-floorplan.rst
 top-place-5   top   805629b placed    −102.6   −383.9    not run   9        not run            top-floorplan.rst
 top-route-1   top   805629b GR        −202.9   −10,257   −63.1     0        (3)                top-route.rst
+tile-signoff  tile  82a7def sign-off  +16.4    0         +3.8      0        0                  (4)
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -62,6 +63,11 @@ written (tile-route.rst).
 
 (3) The detailed router of top-route-1 stopped at its first iteration: the
 SRAMs' pins were off the M4 track grid (top-route.rst).
+
+(4) The whole sign-off run of the tile layout of tile-route-4 at commit
+90c37b3, with the bench whose resets fall before the first clock edge
+(e970c61): SIGNOFF PASS, 27 checks passed and 7 not applicable
+(excerpts/tile-signoff-pass.txt).
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from

@@ -21,12 +21,14 @@ blocks over tiles 3 to 4 and 11 to 12) stand at the middle of each half.
 
 ## Status
 
-Nothing is signed off. The tile is routed to GDS, and with the bench's reset
-fix its gate-level runs pass too, so every check of its whole sign-off run
-has passed at least once (the whole run on the current commit is under way).
-The top has a new floorplan (a taller north band, the half stages held in
-place, SRAMs on the M4 grid and on the clock trunk) and global routes with no
-overflow; its first detailed route stopped on SRAM pins off the track grid,
+The tile is signed off: its whole `signoff run` on the layout of
+tile-route-4 ends in SIGNOFF PASS at commit 90c37b3 (27 checks passed, 7 not
+applicable; `runs/excerpts/tile-signoff-pass.txt`), now that the bench's
+resets fall before the first clock edge.
+
+The top is not signed off. It has a new floorplan (a taller north band, the
+half stages held in place, SRAMs on the M4 grid and on the clock trunk) and
+global routes with no overflow; its first detailed route stopped on SRAM pins off the track grid,
 which the floorplan now avoids. It has no routed layout, no GDS and no whole
 sign-off run on a layout yet.
 
@@ -41,7 +43,7 @@ flow that run read.
 | coverage | 90% of lines and branches | 100% and 100% on both levels | coverage at ed870a3 | met, in CI |
 | mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | sign-off of tile-route-4, ed870a3 | met |
 | mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | mutants run at 4c08c16 | met |
-| gate-level runs | pass from three random starts and all ones | tile: all pass; top: pass on the synthesized netlist | gatesim on tile-route-4 with the bench of the next commit | tile met, top open until routed |
+| gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: pass on the synthesized netlist | tile sign-off at 90c37b3 | tile met, top open until routed |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
 | core clock 1.0 GHz, top | slack ≥ 0 | −218.4 ps after the tree on two reset synchronizer pins, a constraint fault that 06741a8 fixes (+878 ps on the same database); hold +7.6 ps; not routed | top-cts-2, 805629b (flow 5b61635) | open |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4 | within 8% |
