@@ -1,11 +1,7 @@
-# The half copies of the broadcast word and the pool's channel selects stand
-# where the plan puts them, at the middle of each half of the row and of
-# each quarter. Left to the placer they are pulled to the SRAMs, whose buses
-# they share (top-cts-2). They are packed into rows at the north band's
-# south edge over the tiles that they serve, and held there through global
-# placement; the detailed placer legalizes them afterwards. Exclusive
-# regions with groups did the same but kept global placement from
-# converging (its overflow stayed above 0.9 after 990 iterations).
+# The half registers of the broadcast word and the pool's channel selects
+# are held at the middle of their half or quarter during global placement,
+# because the placer pulls them to the SRAMs. Exclusive regions kept the
+# placer from converging.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [expr {round(0.054 * $dbu)}]
