@@ -77,3 +77,29 @@ grid; in the planned band it had been on it by chance (162.720 µm). The
 floorplan now moves each SRAM down onto the M4 grid (178.896 µm), and the
 top was run again from the floorplan. No other cell's pins were off the
 grid.
+
+Second run, top-route-2
+-----------------------
+
+The same flow from the floorplan, with the SRAMs on the M4 grid (commit
+90c37b3). The placement came out at −31.6 ps (TNS −184.4). The tree was
+balanced as before (tile pins 814.1 ps, tile registers 1,008.8 ps, top
+registers 1,003.9 ps at SS, offset 4.9 ps), and its repair inserted 4,720
+hold buffers and met hold::
+
+    worst slack max -14.27
+    tns max -28.44
+    worst slack min 8.75
+    tns min 0.00
+
+Global routing again ended with no overflow (999,757 µm). On the routed
+estimate, though, hold fell to −194.8 ps (TNS −76,452 ps over 3,449
+endpoints, the worst at tile 7's feature inputs) and setup to −229.8 ps,
+against the tree stage's estimate with the clock wires on M5. The tiles'
+clock arrives through the trunk's long nets, whose routed resistance is not
+the M5 figure that the trunk was balanced with, so the tiles are clocked
+later than the balance assumed and the top-to-tile paths lose hold. Setup
+repair brought setup to −27.9 ps (2 endpoints, the pool's quarter sums);
+hold repair was still running at the time of this record. The next step is
+to balance the trunk again on the routed estimate before hold repair, and
+to fix the last hold misses by an ECO on the routed database.
