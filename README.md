@@ -45,11 +45,11 @@ flow that run read.
 | mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | mutants run at 4c08c16 | met |
 | gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: pass on the synthesized netlist | tile sign-off at 90c37b3 | tile met, top open until routed |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
-| core clock 1.0 GHz, top | slack ≥ 0 | −218.4 ps after the tree on two reset synchronizer pins, a constraint fault that 06741a8 fixes (+878 ps on the same database); hold +7.6 ps; not routed | top-cts-2, 805629b (flow 5b61635) | open |
+| core clock 1.0 GHz, top | slack ≥ 0 | after the tree setup −14.3 ps, hold +8.8 ps; on the global-route estimate setup −27.9 ps after repair, hold −194.8 ps before repair; not detail-routed | top-route-2, 805629b (flow 90c37b3) | open |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4 | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2 | plan corrected |
 | tile utilization | 58% | 57.3% routed (3,453.7 of 6,031.7 µm²) | tile-route-4 | met within 3 points |
-| channel between tiles | at most 10 µm | 6.48 µm | top-cts-2 | met |
+| channel between tiles | at most 10 µm | 6.48 µm | top-route-2 (floorplan check passes on top-place-5) | met |
 | SLVT share | at most 28% of cells | 1.63% of 473,999 cells (tile 1.66%, top 1.36%) | `make shares` at 2eaac44, routed tile (tile-route-4) with the placed top of top-cts-2 | met there, open until the top is routed |
 | skew across tile registers | at most 100 ps | 28.7 ps inside one tile (flat trial); tile pins within 2 ps of each other at CTS | flat trial, CTS trial | open until the top is routed |
 | static IR drop | 1% tile, 2% top | tile passes | sign-off of tile-route-4 | tile met, top open |
@@ -61,9 +61,12 @@ The locked limits give planned sizes of 48,000 cells for the tile and 34,000
 for the top, twice the 24,000 and 17,000 of the requirements; the size check
 is run against the locked figures as they stand.
 
-Open work, in order: the top's floorplan and placement (the north band's
-logic packs around the SRAMs; runs/top-clock.rst), then its route, GDS and
-whole sign-off; the project's own scripts on the routed top (scan shift,
+Open work, in order: the top's clock balance on the routed estimate (the
+trunk's routed wires clock the tiles later than the tree stage assumed, and
+hold on top-to-tile paths falls to −195 ps; runs/top-route.rst), a hold ECO
+on the routed database, the enables of the far tiles' clock gates and the
+pool's quarter stages (setup), then the top's detailed route, GDS and whole
+sign-off, and the project's own scripts on the routed top (scan shift,
 four-state, flat timing, power on three workloads, the shares).
 
 ## RTL freeze
