@@ -83,8 +83,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # The ring request enters a core synchronizer. The command, address and word
-# that it carries are held from before the request rises until the
-# acknowledge returns, so they need only arrive within one core period.
+# that it carries are set no later than the edge that raises the request and
+# held until the acknowledge returns, and the core uses them only after two
+# synchronizer stages, so they need only arrive within one core period.
 set_max_delay 1000 -ignore_clock_latency -to [get_pins {u_config.u_core.u_request_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {u_config.u_core.u_request_sync.first_stage*/D}]
 set ring_held [get_cells {u_config.u_ring.request_command* u_config.u_ring.request_address* u_config.u_ring.u_buffer.g_byte*stored*}]
@@ -98,9 +99,10 @@ set shadow [get_cells {u_config.u_ring.u_shadow.g_byte*stored*}]
 set_max_delay 1000 -ignore_clock_latency -from $shadow -to [get_clocks core_clk]
 set_false_path -hold -from $shadow -to [get_clocks core_clk]
 
-# The core acknowledge enters a ring synchronizer. The response is held from
-# before the acknowledge rises until the request falls, and the ring samples
-# it two ring cycles later, so one ring period bounds it.
+# The core acknowledge enters a ring synchronizer. The response is written no
+# later than the edge that raises the acknowledge and held until the next
+# request starts, and the ring samples it two ring cycles later, so one ring
+# period bounds it.
 set_max_delay 5000 -ignore_clock_latency -to [get_pins {u_config.u_ring.u_acknowledge_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {u_config.u_ring.u_acknowledge_sync.first_stage*/D}]
 set core_held [get_cells {u_config.u_core.response_*}]
