@@ -35,6 +35,7 @@ top-place-4   top   805629b placed    −507.6   −307,584  not run   67,190   
 top-place-5   top   805629b placed    −102.6   −383.9    not run   9        not run            top-floorplan.rst
 top-route-1   top   805629b GR        −202.9   −10,257   −63.1     0        (3)                top-route.rst
 tile-signoff  tile  82a7def sign-off  +16.4    0         +3.8      0        0                  (4)
+top-route-2   top   805629b GR        −158.9   −3,091    −43.9     0        not run            top-route.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it

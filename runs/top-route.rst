@@ -99,7 +99,19 @@ against the tree stage's estimate with the clock wires on M5. The tiles'
 clock arrives through the trunk's long nets, whose routed resistance is not
 the M5 figure that the trunk was balanced with, so the tiles are clocked
 later than the balance assumed and the top-to-tile paths lose hold. Setup
-repair brought setup to −27.9 ps (2 endpoints, the pool's quarter sums);
-hold repair was still running at the time of this record. The next step is
-to balance the trunk again on the routed estimate before hold repair, and
-to fix the last hold misses by an ECO on the routed database.
+repair brought setup to −27.9 ps (2 endpoints, the pool's quarter sums).
+Hold repair ran for about an hour, resized 74 cells and inserted 45 buffers
+(−194.8 to −92.1 ps in its own estimate), and stopped short (RSZ-0064).
+After the final incremental route the stage reported::
+
+    worst slack max -158.86
+    tns max -3091.38
+    worst slack min -43.88
+    tns min -2100.65
+
+The clock report shows why: at SS the tile pins now see the clock at
+1,042 ps (814 ps at the tree stage), and the west half register of the
+broadcast word at 1,429 ps. The next step is to balance the trunk again on
+the routed estimate before hold repair, and to fix the last hold misses by
+an ECO on the routed database. Detailed routing of this database was
+started at the time of this record.
