@@ -45,7 +45,7 @@ flow that run read.
 | mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | mutants run at 4c08c16 | met |
 | gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: pass on the synthesized netlist | tile sign-off at 90c37b3 | tile met, top open until routed |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
-| core clock 1.0 GHz, top | slack ≥ 0 | after the tree setup −14.3 ps, hold +8.8 ps; on the global-route estimate setup −27.9 ps after repair, hold −194.8 ps before repair; not detail-routed | top-route-2, 805629b (flow 90c37b3) | open |
+| core clock 1.0 GHz, top | slack ≥ 0 | after the tree setup −14.3 ps, hold +8.8 ps; after global routing and its repair setup −158.9 ps, hold −43.9 ps (estimate); not detail-routed | top-route-2, 805629b (flow 90c37b3) | open |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4 | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2 | plan corrected |
 | tile utilization | 58% | 57.3% routed (3,453.7 of 6,031.7 µm²) | tile-route-4 | met within 3 points |
@@ -63,7 +63,7 @@ is run against the locked figures as they stand.
 
 Open work, in order: the top's clock balance on the routed estimate (the
 trunk's routed wires clock the tiles later than the tree stage assumed, and
-hold on top-to-tile paths falls to −195 ps; runs/top-route.rst), a hold ECO
+hold on top-to-tile paths fell to −195 ps before repair; runs/top-route.rst), a hold ECO
 on the routed database, the enables of the far tiles' clock gates and the
 pool's quarter stages (setup), then the top's detailed route, GDS and whole
 sign-off, and the project's own scripts on the routed top (scan shift,
