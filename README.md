@@ -28,9 +28,9 @@ resets fall before the first clock edge.
 
 The top is not signed off. It has a new floorplan (a taller north band, the
 half stages held in place, SRAMs on the M4 grid and on the clock trunk) and
-global routes with no overflow; its first detailed route stopped on SRAM pins off the track grid,
-which the floorplan now avoids. It has no routed layout, no GDS and no whole
-sign-off run on a layout yet.
+global routes with no overflow; its first detailed route stopped on SRAM
+pins off the track grid, which the floorplan now avoids. It has no routed
+layout, no GDS and no whole sign-off run on a layout yet.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
@@ -39,7 +39,7 @@ flow that run read.
 |---|---|---|---|---|
 | throughput | one jet per 25 cycles | 25.0 cycles per jet | bench workload, sign-off of the tile, 4514a8c | met at RTL and on the tile's netlists |
 | latency, last word to decision | at most 128, the same for every jet | 120 cycles, spread 0 | as above | met |
-| bench runs | all pass, 40 s together | 10 of 10, 17.0 s of run time | bench at ed870a3 | met |
+| bench runs | all pass, 40 s together | 10 of 10, 17.8 s of run time | bench at 4c08c16, and in the tile's sign-off at 90c37b3 | met |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | coverage at ed870a3 | met, in CI |
 | mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | sign-off of tile-route-4, ed870a3 | met |
 | mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | mutants run at 4c08c16 | met |
@@ -63,8 +63,8 @@ is run against the locked figures as they stand.
 
 Open work, in order: the top's clock balance on the routed estimate (the
 trunk's routed wires clock the tiles later than the tree stage assumed, and
-hold on top-to-tile paths fell to −195 ps before repair; runs/top-route.rst), a hold ECO
-on the routed database, the enables of the far tiles' clock gates and the
+hold on top-to-tile paths fell to −195 ps before repair; runs/top-route.rst),
+a hold ECO on the routed database, the enables of the far tiles' clock gates and the
 pool's quarter stages (setup), then the top's detailed route, GDS and whole
 sign-off, and the project's own scripts on the routed top (scan shift,
 four-state, flat timing, power on three workloads, the shares).
