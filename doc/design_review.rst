@@ -3,7 +3,8 @@ Watchet-TAG design review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the plan
-against the requirements added DR-12 to DR-17, and design work added DR-18.
+against the requirements added DR-12 to DR-17, and design work added DR-18
+and, from the first routed trials of the top, DR-19.
 Each entry gives the failing case in short, its severity, the fix now in the
 design, and the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -50,6 +51,9 @@ id   failing case                                                  severity fix
 18   With 24 lanes, the head's weight words for one jet would be   medium   The array side reads the head's three words in free slots of the jet's
      overwritten by the next jet's reads while the head still               own frame into a staging register and copies them into the hand-over
      uses them.                                                             register with the jet, which holds them while the head uses them.
+19   In the planned north band of 52 µm the SRAMs, which block M1  high     The top's north band is 68.04 µm and the die grows to 907.2 × 226.8 µm,
+     to M4, leave 4 µm beneath them, so about 1,100 band nets               still 4:1; the tile keeps its outline. The half registers and the pool's
+     cross the west SRAM on some 700 tracks.                                channel selects are held at the middle of their half or quarter.
 ==== ============================================================= ======== ==========================================================================
 
 Coverage
@@ -87,6 +91,9 @@ id   covered by
      write and in each cycle of a transfer)
 18   every run with LANES = 24, whose head words come through the staging
      register
+19   flow runs top-place-5 (9 overflows in a trial global route, from 67,190
+     with the placer's routability mode) and top-route-2 (global route with no
+     overflow); runs/top-floorplan.rst
 ==== ===========================================================================
 
 Checked and found sound
