@@ -113,5 +113,8 @@ The clock report shows why: at SS the tile pins now see the clock at
 1,042 ps (814 ps at the tree stage), and the west half register of the
 broadcast word at 1,429 ps. The next step is to balance the trunk again on
 the routed estimate before hold repair, and to fix the last hold misses by
-an ECO on the routed database. Detailed routing of this database was
-started at the time of this record.
+an ECO on the routed database.
+
+Detailed routing of this database started and ended its first iteration
+with 19,205 violations (711,670 vias); the run was stopped in its second
+iteration when the session ended, so there is no routed top yet.

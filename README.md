@@ -29,8 +29,10 @@ resets fall before the first clock edge.
 The top is not signed off. It has a new floorplan (a taller north band, the
 half stages held in place, SRAMs on the M4 grid and on the clock trunk) and
 global routes with no overflow; its first detailed route stopped on SRAM
-pins off the track grid, which the floorplan now avoids. It has no routed
-layout, no GDS and no whole sign-off run on a layout yet.
+pins off the track grid, which the floorplan now avoids. The second run's
+detailed route ended its first iteration with 19,205 violations and was
+stopped in its second. The top has no routed layout, no GDS and no whole
+sign-off run on a layout yet.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
