@@ -18,7 +18,6 @@ set core [$block getCoreArea]
 set band_bottom [expr {[[[lindex $anchor_tiles 0] getBBox] yMax] + round($::env(FLOOR_TILE_HALO) * $dbu)}]
 set band_bottom [expr {[$core yMin] + (($band_bottom - [$core yMin] + $row - 1) / $row) * $row}]
 
-set ::anchored {}
 proc anchor {name first last width pattern} {
   global block dbu site row core band_bottom anchor_tiles
   set total 0

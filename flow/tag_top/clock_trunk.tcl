@@ -28,14 +28,9 @@ foreach inst [$block getInsts] {
 set tile_gates [lmap entry [lsort -integer -index 0 $tile_gates] {lindex $entry 1}]
 puts "clock trunk: [llength $tile_gates] tile gates held off the tree"
 
-# The SRAMs' inputs need 50 ps of hold at every corner, and the tree
-# builder hangs the SRAMs on a macro tree of their own, which clocked them
-# after the registers that drive them: 512 of their inputs missed hold by
-# 75 to 103 ps after the tree (top-cts-1). Their clock pins are taken off
-# too, and hung on the trunk beside the nearest tile gate, so that they see
-# the clock about as early as the tiles' pins do. The read data, 218 ps
-# after the clock, still reaches the gap register on the top's tree with
-# hold to spare.
+# The SRAMs' clock pins are hung on the trunk after the tree, because on
+# the tree builder's own macro tree they were clocked after the registers
+# that drive them, and their inputs need 50 ps of hold.
 set ::held_srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {

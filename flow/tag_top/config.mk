@@ -33,14 +33,9 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 export FLOOR_SRAM_GAP = 24.192
-# The SRAMs block M1 to M4 over 33 um each, and at the planned band of
-# 51.84 um they leave 4 um beneath them, so only M6 carries the buses that
-# pass them: the placed top (top-cts-2) had about 1,100 band nets across
-# the west SRAM against some 700 tracks, and global routing overflowed
-# there. Three more straps' pitch of band (16.2 um) gives about 850 more
-# tracks under each SRAM. The tile keeps the outline that was solved with
-# the planned band (FLOOR_BAND_NORTH); the top stays 4:1, so its row ends
-# grow.
+# The SRAMs block M1 to M4, so the top's north band is 16.2 um taller than
+# the planned one (FLOOR_BAND_NORTH, which sizes the tile) to let the buses
+# pass under them.
 export FLOOR_TOP_BAND_NORTH = 68.04
 export FLOOR_TILE_HALO = 1.08
 FLOOR_DEPENDS = $(TILE_ABSTRACT)/pins.txt
@@ -57,10 +52,8 @@ export SCAN_GROUPS = 1
 
 # placement
 export PLACE_DENSITY = 0.60
-# The placer's routability mode inflated the cells by 63% against its own
-# congestion estimate at the SRAM gap and spread the head: the placement then
-# missed by 508 ps and overflowed 67,190 times in a trial global route, where
-# the same placement without it missed by 103 ps and overflowed 9 times.
+# The placer's routability mode spread the logic and overflowed the trial
+# global route 67,190 times, against 9 without it (top-place-4 and -5).
 export PLACE_ROUTABILITY = 0
 export PLACE_PADDING = 1
 export PLACE_MAX_WIRE = 160

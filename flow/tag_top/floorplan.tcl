@@ -73,11 +73,9 @@ foreach tile $tiles {
 # mirrored and both pin edges face the gap between them.
 set sram_y [expr {$die_height - $margin - $sram_height}]
 
-# The SRAM's pins lie on M4 a whole number of track pitches above its
-# origin, so the origin goes down onto the M4 grid: off it, the pins sat half
-# a pitch between tracks and the detailed router found no way to them
-# (DRT-0418, DRT-0255).
-set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+# The SRAM's origin goes down onto the M4 grid, so that its pins lie on
+# tracks; half a pitch off, the detailed router found no way to them.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set m4_pitch [expr {[lindex [$m4_grid getGridPatternY 0] 2] / double($dbu)}]
 set m4_offset [expr {[lindex [$m4_grid getGridPatternY 0] 0] / double($dbu)}]
 set pin [lindex [[[[lindex $srams 0] findITerm addr_in\[0\]] getMTerm] getMPins] 0]
