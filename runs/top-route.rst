@@ -115,6 +115,12 @@ broadcast word at 1,429 ps. The next step is to balance the trunk again on
 the routed estimate before hold repair, and to fix the last hold misses by
 an ECO on the routed database.
 
+The database after this stage is drawn in
+``first-pass/tag_top_route2_gr.png`` (buffers blue, flops green, clock gates
+red, logic orange; ``tag_top_route2_gr.legend``): the north band's logic
+sits in blocks beside and under the SRAMs, the south band's front end in
+clusters along the centre of the row.
+
 Detailed routing of this database started and ended its first iteration
 with 19,205 violations (711,670 vias); the run was stopped in its second
 iteration when the session ended, so there is no routed top yet.
