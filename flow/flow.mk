@@ -85,7 +85,7 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl $(LOADER)
 $(BUILD)/route_extracted.spef: $(BUILD)/route.odb flow/extract.tcl $(LOADER)
 	$(call stage,flow/extract.tcl,$<,$@)
 
-$(BUILD)/route_eco_repair.odb: $(BUILD)/route.odb $(BUILD)/route_extracted.spef flow/route_eco.tcl flow/check_guides.tcl $(wildcard flow/$(LEVEL)/clock_offset.tcl) $(TIMING_DEPENDS) $(LOADER)
+$(BUILD)/route_eco_repair.odb: $(BUILD)/route.odb $(BUILD)/route_extracted.spef flow/route_eco.tcl flow/check_guides.tcl flow/clock_repair.tcl $(wildcard flow/$(LEVEL)/clock_offset.tcl) $(TIMING_DEPENDS) $(LOADER)
 	$(call stage,flow/route_eco.tcl,$<,$@,FLOW_SPEF=$(BUILD)/route_extracted.spef)
 
 $(BUILD)/route_eco.odb: $(BUILD)/route_eco_repair.odb flow/detail_route.tcl $(LOADER)

@@ -40,6 +40,21 @@ foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
+# Where a level sets CLOCK_LEAF_SLEW and PORT_BALANCE_CLOCKS
+# (clock_repair.tcl), clock leaves over the slew target get larger
+# drivers, early port registers are delayed, and the leaves still over
+# are split. Sizing keeps a net's parasitics and a split does not, so the
+# port registers are measured between the two.
+source flow/clock_repair.tcl
+if {[info exists ::env(CLOCK_LEAF_SLEW)]} {
+  repair_clock_leaves size
+}
+if {[info exists ::env(PORT_BALANCE_CLOCKS)]} {
+  balance_port_registers
+}
+if {[info exists ::env(CLOCK_LEAF_SLEW)]} {
+  repair_clock_leaves split
+}
 # A level that balances its own clock trunk does so once more on the
 # extracted parasitics, first its tiles' clock pins against each other,
 # then the tiles against the top; the few new nets at the trunk have none.
@@ -54,8 +69,14 @@ if {[file exists $offset]} {
   report_worst_slack -max
   report_worst_slack -min
 }
+# Slew and capacitance on the extraction: with no repair_design here,
+# top-route-3 ended with 133 pins over the 320 ps slew limit at SS.
+if {[info exists ::env(ECO_DESIGN_ARGS)]} {
+  repair_design {*}$::env(ECO_DESIGN_ARGS)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[env_list HOLD_REPAIR_ARGS]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
+repair_timing -hold -hold_margin $hold_margin {*}[env_list HOLD_REPAIR_ARGS]
 
 # Only new, moved and resized cells move in legalization. A cell counts
 # as new by its master and place, not its name: a delay buffer that the

@@ -106,3 +106,21 @@ export SETUP_MARGIN = 10
 export ROUTE_HOLD_REPAIR = 0
 export ROUTE_NDR_AFTER = 1
 ROUTE_ECO = 1
+
+# Clock repairs in the route ECO (flow/clock_repair.tcl). Sign-off holds
+# register clock pins to 60 ps of slew at TT; on top-route-3's leaves the
+# slow corner's slew ran 3 to 30% over TT's, so the repair aims at 50 ps
+# at SS, with groups of sinks at most 40 um long.
+export CLOCK_LEAF_SLEW = 50
+export CLOCK_LEAF_SPAN = 40
+export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
+# Registers on port paths within 50 ps of their clock's mean arrival at
+# every corner (sign-off's clocks check): early ones are delayed to within
+# 25 ps at SS. Resets and scan ports have no port budget.
+export PORT_BALANCE_CLOCKS = core_clk
+export PORT_BALANCE_SKIP = core_clk ring_clk core_rst_n ring_rst_n scan_*
+export PORT_BALANCE_TARGET = 25
+export ECO_DESIGN_ARGS = -slew_margin 10 -cap_margin 10
+# top-route-3's hold at FF lost up to 18 ps of the repair's 10 ps margin
+# in the route after it.
+export ECO_HOLD_MARGIN = 20
