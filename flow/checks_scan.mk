@@ -20,10 +20,14 @@ SCAN_SHIFT_TOP = python3 scripts/scan_shift.py --level tag_top \
 # at the ring period, so the top's proof leaves it out.
 scan_proof = mkdir -p $(SCAN_BUILD)/proof_$(1) && \
   SCAN_PROOF_NETLIST=$(2) SCAN_PROOF_TOP=tag_$(1) SCAN_PROOF_BLOCKS="$(3)" SCAN_PROOF_FREE_BITS="$(4)" \
+  SCAN_PROOF_HELD_OUTPUTS="$(5)" \
   SCAN_PROOF_TIMEOUT=$(SCAN_PROOF_TIMEOUT) SCAN_PROOF_OUT=$(SCAN_BUILD)/proof_$(1) YOSYS_MAX_THREADS=1 \
   yosys -q -l $(SCAN_BUILD)/proof_$(1)/yosys.log -c scripts/scan_proof.tcl
-SCAN_PROOF_TILE = $(call scan_proof,tile,$(SCAN_TILE_NETLIST),,0)
-SCAN_PROOF_TOP = $(call scan_proof,top,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST),0 1 2 3 4 5 6 7 8 9)
+SCAN_PROOF_TILE = $(call scan_proof,tile,$(SCAN_TILE_NETLIST),,0,scan_out)
+# The top's func constraints give the paths to scan_out the shift period,
+# so both proofs also show scan_out held at 0 with scan_en at 0: the top's
+# scan_out[7:0] come straight from the tiles' scan outputs.
+SCAN_PROOF_TOP = $(call scan_proof,top,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST),0 1 2 3 4 5 6 7 8 9,scan_out)
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-proof scan-proof-tile scan-proof-top
 

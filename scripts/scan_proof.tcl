@@ -149,6 +149,43 @@ yosys design -save prepared
 say "netlist $netlist, top $top, blocks [join $blocks { }]"
 say "[count t:proof_register*] registers, [count t:ICG*] clock gates, [count t:fakeram7_64x256] SRAMs, [expr {[llength $block_types] ? [count {*}$block_types] : 0}] blocks"
 
+# Outputs named in SCAN_PROOF_HELD_OUTPUTS must be 0 whenever scan_en is 0,
+# from any state: the top's functional constraints give the paths to its
+# scan outputs the shift period, which holds only if no functional data
+# reaches them. A block's output of the same name is taken as 0, which the
+# block's own proof shows for its scan_en at 0, and this proof shows for
+# the blocks' scan_en pins below. With scan_en at 1 the same claim must
+# fail, as a check that the proof sees the outputs' gates.
+set held_outputs [expr {[info exists ::env(SCAN_PROOF_HELD_OUTPUTS)] ? $::env(SCAN_PROOF_HELD_OUTPUTS) : ""}]
+foreach output $held_outputs {
+  foreach enable {0 1} {
+    yosys design -load prepared
+    yosys cd $top
+    yosys connect -set scan_en 1'b$enable
+    yosys delete -port w:scan_en
+    yosys cd
+    yosys expose -evert t:proof_register* t:ICG* t:fakeram7_64x256 {*}$block_types
+    set held 0
+    set assumptions {}
+    foreach pin [split [string trim [answer held_pins select -list $top/i:*.$output]] "\n"] {
+      if {$pin eq ""} {
+        continue
+      }
+      lappend assumptions -set [lindex [split $pin /] 1] 0
+      incr held
+    }
+    if {$enable == 0 && $held} {
+      say "$held block outputs named $output taken as 0"
+    }
+    set verdict [sat_verdict held_${output}_$enable -prove $output 0 {*}$assumptions -timeout $timeout $top]
+    if {$enable == 0} {
+      result [expr {$verdict eq "proven"}] "$output with scan_en 0: [expr {$verdict eq "proven" ? "0 from any state" : $verdict eq "refuted" ? "not always 0" : $verdict}]"
+    } else {
+      result [expr {$verdict eq "refuted"}] "$output with scan_en 1: [expr {$verdict eq "refuted" ? "not always 0, as it must be" : "$verdict, so the proof does not see the gates"}]"
+    }
+  }
+}
+
 # one proof with scan_en at 0, and with it at 1 as a check that the proof sees the chain
 foreach enable {0 1} {
   yosys design -load prepared
