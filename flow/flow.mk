@@ -91,7 +91,19 @@ $(BUILD)/route_eco_repair.odb: $(BUILD)/route.odb $(BUILD)/route_extracted.spef 
 $(BUILD)/route_eco.odb: $(BUILD)/route_eco_repair.odb flow/detail_route.tcl $(LOADER)
 	$(call stage,flow/detail_route.tcl,$<,$@)
 
-ECO_IN := $(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/route_eco.odb,$(BUILD)/route.odb)
+# With ROUTE_ECO = 2, a second round repairs on the extraction of the
+# first round's routed layout, without the clock repairs, whose new nets
+# had no parasitics in the first round's timing.
+$(BUILD)/route_eco2_extracted.spef: $(BUILD)/route_eco.odb flow/extract.tcl $(LOADER)
+	$(call stage,flow/extract.tcl,$<,$@)
+
+$(BUILD)/route_eco2_repair.odb: $(BUILD)/route_eco.odb $(BUILD)/route_eco2_extracted.spef flow/route_eco.tcl flow/check_guides.tcl $(TIMING_DEPENDS) $(LOADER)
+	$(call stage,flow/route_eco.tcl,$<,$@,FLOW_SPEF=$(BUILD)/route_eco2_extracted.spef FLOW_ECO_ROUND=2)
+
+$(BUILD)/route_eco2.odb: $(BUILD)/route_eco2_repair.odb flow/detail_route.tcl $(LOADER)
+	$(call stage,flow/detail_route.tcl,$<,$@)
+
+ECO_IN := $(if $(filter 2,$(ROUTE_ECO)),$(BUILD)/route_eco2.odb,$(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/route_eco.odb,$(BUILD)/route.odb))
 
 # timing ECO on the routed layout, threshold voltages only
 $(BUILD)/eco_swaps.txt: $(ECO_IN) flow/eco.tcl $(TIMING_DEPENDS) $(LOADER)

@@ -45,14 +45,17 @@ global_route -start_incremental
 # drivers, early port registers are delayed, and the leaves still over
 # are split. Sizing keeps a net's parasitics and a split does not, so the
 # port registers are measured between the two.
+# A second round (FLOW_ECO_ROUND = 2) leaves the clock alone and repairs
+# timing only, with the level's plain hold margin.
+set first_round [expr {![info exists ::env(FLOW_ECO_ROUND)] || $::env(FLOW_ECO_ROUND) == 1}]
 source flow/clock_repair.tcl
-if {[info exists ::env(CLOCK_LEAF_SLEW)]} {
+if {$first_round && [info exists ::env(CLOCK_LEAF_SLEW)]} {
   repair_clock_leaves size
 }
-if {[info exists ::env(PORT_BALANCE_CLOCKS)]} {
+if {$first_round && [info exists ::env(PORT_BALANCE_CLOCKS)]} {
   balance_port_registers
 }
-if {[info exists ::env(CLOCK_LEAF_SLEW)]} {
+if {$first_round && [info exists ::env(CLOCK_LEAF_SLEW)]} {
   repair_clock_leaves split
 }
 # A level that balances its own clock trunk does so once more on the
@@ -62,7 +65,7 @@ if {[info exists ::env(CLOCK_LEAF_SLEW)]} {
 # the nets that change while it runs: two trim nets made before it had no
 # guides and stayed open (top-route-3).
 set offset flow/$::env(FLOW_DESIGN)/clock_offset.tcl
-if {[file exists $offset]} {
+if {$first_round && [file exists $offset]} {
   source $offset
   trim_tiles {}
   balance_clock {}
@@ -75,7 +78,7 @@ if {[info exists ::env(ECO_DESIGN_ARGS)]} {
   repair_design {*}$::env(ECO_DESIGN_ARGS)
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
+set hold_margin [expr {$first_round && [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin {*}[env_list HOLD_REPAIR_ARGS]
 
 # Only new, moved and resized cells move in legalization. A cell counts

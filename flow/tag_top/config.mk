@@ -105,7 +105,11 @@ export SETUP_MARGIN = 10
 # the route (top-route-1).
 export ROUTE_HOLD_REPAIR = 0
 export ROUTE_NDR_AFTER = 1
-ROUTE_ECO = 1
+# Two rounds of repair on the routed layout: the first's clock repairs
+# leave new nets that its timing sees without parasitics, and top-route-5's
+# first round read hold +0.8 ps in its session and -30.3 ps on the
+# extraction after its route.
+ROUTE_ECO = 2
 
 # Clock repairs in the route ECO (flow/clock_repair.tcl). Sign-off holds
 # register clock pins to 60 ps of slew at TT; on top-route-3's leaves the
