@@ -299,3 +299,59 @@ Own checks on the final netlists of top-route-3:
   at SS in func;
 - power on three workloads: its Verilator build was stopped for memory
   beside the sign-off run; not run.
+
+Fifth run, top-route-5
+----------------------
+
+top-route-3's routed layout (``route.odb``, the same tree, global route
+and detailed route, and the same extraction) with the repair on the routed
+layout rebuilt at commits ff313ee to 5072aeb and after: the trims inside the
+incremental route (03e7281), clock repairs of the leaves and the port
+registers (``flow/clock_repair.tcl``), a repair_design, a hold margin of 20
+ps in the first round, and a second round on the first round's extraction
+(``ROUTE_ECO = 2``). Each change answers a miss of top-route-3's sign-off
+run:
+
+- clock pin slew at TT up to 222 ps against 60 ps: the worst leaves ran
+  along rows of registers in the bands, 8 to 20 sinks over 100 to 200 µm
+  (``clknet_1_1_2_u_head.u_pool.mask_clk``, 8 sinks from x = 500 to 691 µm
+  at y = 160 µm; the frontend's output leaves, 20 sinks over 110 to 160 µm
+  at y = 9 to 15 µm), and the SRAMs' clock buffers stood 40 µm from their
+  pins. The slow corner's slew on those pins ran 3 to 30% over TT's, so the
+  repair aims at 50 ps at SS;
+- port register skew 129.5 ps at SS against 50 ps: u_head.u_output's
+  dec_valid and dec_word registers 80 to 130 ps, and boundary_sample 55 ps,
+  before the mean of the top's registers, and the frontend's input word
+  registers 25 to 36 ps before it;
+- 133 slew pins over 320 ps at SS: the repair on the routed layout had run
+  no repair_design.
+
+First round (``route_eco_repair.log``), on the extraction of the routed
+layout (setup −169.3 ps, hold −167.1 ps):
+
+- leaves: 44 nets over 50 ps at SS; 16 drivers sized up (BUFx8 to BUFx12,
+  BUFx12 to BUFx16f), then 32 nets still over split into 75 groups of at
+  most 40 µm, each behind its own BUFx12;
+- port registers: 63 core_clk port registers from 1,020.7 to 1,132.0 ps
+  against a mean of 1,154.1 ps; four rounds put 11 delay buffers ahead of
+  their clock pins, which left them at 1,130.5 to 1,165.3 ps;
+- trim and balance as in top-route-3: the tile pins' spread from 100.0 to
+  23.3 ps at SS (38 trims), the offset from +181.3 to +53.8 ps at SS
+  (−4.5 ps at FF), again with no delay possible ahead of the top's tree;
+- repair_design: 142 slew misses, 134 buffers and 25 cells resized;
+- setup: −169.3 to +5.5 ps (26 endpoints); hold with a margin of 20 ps:
+  9,686 endpoints under it, the worst at −66.7 ps, to +0.8 ps, with 9,939
+  new BUFx2 hold buffers (the resizer's closing line says 68; the count is
+  that of new instances named hold*, against route.odb);
+- detailed route of the whole layout on its guides: 41 minutes at 8
+  threads (24 in top-route-3, with 2,906 new cells instead of 10,200), no
+  violations, 895,933 µm of wire and 725,731 vias.
+
+Its extraction read setup −70.0 ps and hold −30.3 ps (TNS −218), and the
+threshold-voltage swaps took setup to −6.4 ps. The hold misses were at FF,
+on registers behind the new leaf buffers (u_head.u_pool.kept_mask, −30.3
+ps) and on the west SRAM's write data, whose clock buffer the split had
+moved to the pin: in the repair's session those new nets had no
+parasitics, so their registers' clock read early and hold late. A whole
+sign-off run on this layout was started and stopped after its first ten
+checks (all passed or not applicable) to leave memory to the second round.
