@@ -149,6 +149,18 @@ yosys design -save prepared
 say "netlist $netlist, top $top, blocks [join $blocks { }]"
 say "[count t:proof_register*] registers, [count t:ICG*] clock gates, [count t:fakeram7_64x256] SRAMs, [expr {[llength $block_types] ? [count {*}$block_types] : 0}] blocks"
 
+# The prepared design with scan_en held at the given value, and every
+# register, clock gate, SRAM and block turned inside out: their outputs
+# free, their inputs observed.
+proc load_with_enable {enable} {
+  yosys design -load prepared
+  yosys cd $::top
+  yosys connect -set scan_en 1'b$enable
+  yosys delete -port w:scan_en
+  yosys cd
+  yosys expose -evert t:proof_register* t:ICG* t:fakeram7_64x256 {*}$::block_types
+}
+
 # Outputs named in SCAN_PROOF_HELD_OUTPUTS must be 0 whenever scan_en is 0,
 # from any state: the top's functional constraints give the paths to its
 # scan outputs the shift period, which holds only if no functional data
@@ -159,12 +171,7 @@ say "[count t:proof_register*] registers, [count t:ICG*] clock gates, [count t:f
 set held_outputs [expr {[info exists ::env(SCAN_PROOF_HELD_OUTPUTS)] ? $::env(SCAN_PROOF_HELD_OUTPUTS) : ""}]
 foreach output $held_outputs {
   foreach enable {0 1} {
-    yosys design -load prepared
-    yosys cd $top
-    yosys connect -set scan_en 1'b$enable
-    yosys delete -port w:scan_en
-    yosys cd
-    yosys expose -evert t:proof_register* t:ICG* t:fakeram7_64x256 {*}$block_types
+    load_with_enable $enable
     set held 0
     set assumptions {}
     foreach pin [split [string trim [answer held_pins select -list $top/i:*.$output]] "\n"] {
@@ -188,12 +195,7 @@ foreach output $held_outputs {
 
 # one proof with scan_en at 0, and with it at 1 as a check that the proof sees the chain
 foreach enable {0 1} {
-  yosys design -load prepared
-  yosys cd $top
-  yosys connect -set scan_en 1'b$enable
-  yosys delete -port w:scan_en
-  yosys cd
-  yosys expose -evert t:proof_register* t:ICG* t:fakeram7_64x256 {*}$block_types
+  load_with_enable $enable
 
   # The scan outputs are left out, because the chip reads them only in shift
   # mode, which is a rule of the interface and not of this netlist. A block's
