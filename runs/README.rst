@@ -38,6 +38,7 @@ tile-signoff  tile  82a7def sign-off  +16.4    0         +3.8      0        0   
 top-route-2   top   805629b GR        −158.9   −3,091    −43.9     0        not run            top-route.rst
 top-route-3   top   805629b routed    −18.9    −70.9     −8.3 (5)  0        0 (6)              top-route.rst
 top-route-4   top   805629b GR        −114.3   not read  −53.1     0        not run            top-route.rst
+top-route-5   top   805629b routed    −28.1    −149.1    +13.9 (7) 0        0                  top-route.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -78,6 +79,15 @@ SS alone read +2.1 ps. Its setup is that report's and sign-off's alike.
 (6) The detailed router ended with no violations, but two clock trim nets
 had no routing guides and were left without wires; sign-off's lvs and
 parasitics checks name them (top-route.rst).
+
+(7) top-route-5 is top-route-3's routed layout with the repair on the
+routed layout built again in two rounds (flow of commits ff313ee to
+82e9a4f): clock leaf and port register repairs, repair_design and a 20 ps
+hold margin in the first, timing alone in the second. Its setup and SS
+hold are the final stage's report; hold at FF read +7.3 ps in the flow's
+own session on the final layout. Its whole sign-off run (commit f84dee3)
+ended in SIGNOFF OPEN with 27 checks passed and slack (setup −28.0 ps at
+SS) and electrical (11 slew pins at SS) open (top-route.rst).
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from

@@ -353,5 +353,80 @@ on registers behind the new leaf buffers (u_head.u_pool.kept_mask, −30.3
 ps) and on the west SRAM's write data, whose clock buffer the split had
 moved to the pin: in the repair's session those new nets had no
 parasitics, so their registers' clock read early and hold late. A whole
-sign-off run on this layout was started and stopped after its first ten
-checks (all passed or not applicable) to leave memory to the second round.
+sign-off run on a copy of this layout was started and stopped after its
+first eleven checks (lock, size, structure, design, equiv, coverage, bench
+and placement passed; rebuilt, frozen and antenna not applicable), to leave
+memory to the second round.
+
+Second round (``route_eco2_repair.log``), commit 82e9a4f's flow, on the
+extraction of the first round's routed layout (setup −70.0 ps, hold −30.3
+ps): no clock repairs, trims or balance; repair_design found 46 slew
+misses (35 buffers); setup went to +5.2 ps (79 cells resized, 5 pin
+swaps) and hold to +10.0 ps (254 endpoints, 378 hold buffers). The
+detailed route of the whole layout took 33 minutes at 8 threads, with no
+violations (896,315 µm, 728,300 vias). Its extraction read setup −89.3 ps
+(TNS −1,000) and hold +7.3 ps; the threshold-voltage swaps took setup to
+−28.1 ps (TNS −149.1), and 25 cells went back and forth between a faster
+flavour for setup and the old one for hold in every round. The final
+stage's report at SS alone::
+
+    worst slack max -28.05
+    tns max -149.10
+    worst slack min 13.92
+    tns min 0.00
+
+By the flow's own sessions on the final layout (``final.odb`` with
+``final.spef``, one corner each): hold +11.7 ps at TT and +7.3 ps at FF;
+the 63 core_clk port registers within 29.1, 37.2 and 40.6 ps of the mean at
+SS, TT and FF (the worst u_head.u_output.dec_word[4]; limit 50 ps); no
+register clock pin over 60 ps at TT, the worst clock pin over it being the
+east SRAM's (u_weights.u_bank_1/clk, 111.5 ps at TT), whose leaf buffer
+was placed at the centre of the macro rather than at its pin and legalized
+beside the macro's east edge, 37 µm from the pin on its west edge (a
+weakness of ``clock_repair.tcl``, not mended); about a dozen slew misses over 320 ps at each corner,
+worst 408 ps at SS, most at the inputs of the resizer's long-wire buffers.
+Each repair round improves timing on nets that have parasitics and leaves
+its own new nets without them, and the route after it takes back 70 to 95
+ps of setup: the route ECO trades the misses rather than converging.
+
+Sign-off of top-route-5
+-----------------------
+
+``signoff run signoff/tag_top.toml -j 6 --record``, started at 14:23 UTC
+at commit f84dee3, whose pending list held rows for slack and electrical
+only; it ended at 15:47 UTC in SIGNOFF OPEN (``excerpts/top-route5-signoff.txt``):
+
+- passed (27): lock, size, structure, design, bench, equiv, coverage,
+  placement, gatesim, rtl, mutants, lvs, crossings, power (196.8 mW in
+  all), grid, ir (1.20%, 8.4 mV), parasitics, corners, macros, sdc,
+  constrained, clocks (register clock pins at most 47.2 ps of slew at TT;
+  port registers within 50 ps of their clock's mean at every corner),
+  exceptions, routing, drc (on 419 of the die's 2,093 windows; 232,926
+  markers in 18 rules that stock blocks break too), levels, goals;
+- open: slack (setup at SS in func −28.0 ps, 10 of 26,269 endpoints, −154.1
+  ps in all, the worst from u_core_reset.retime2_n to
+  u_head.u_pool.g_quarter[0].channel[6]; hold met at every corner) and
+  electrical (slew over 320 ps at 11 pins at SS, 10 at TT and 13 at FF, the
+  worst 408.3 ps at u_sequencer.token's scan input);
+- not applicable: frozen, antenna, rebuilt, faults, and record, which wrote
+  the run's 19 figures to ``signoff.csv``.
+
+Own checks on top-route-5's final netlists:
+
+- scan proof of both levels, with the new claim that scan_out is 0 with
+  scan_en at 0: PASS (top 347 s, tile 119 s); before it was run on this
+  layout, the top's claim was seen to fail on a copy of top-route-3's
+  netlist whose scan_out[0] buffer was fed from ring_out_frame's net;
+- four-state: FOUR-STATE PASS (compile 35 s, run 50 s);
+- shares: DESIGN SHARES PASS (gated flops 98.24%, SLVT 1.87% of 492,524
+  cells, the top's 3.27% of 65,372, tile utilization 57.9%, channels 6.48
+  µm);
+- flat timing, all six sessions (``excerpts/top-route5-flat.txt``): func at
+  SS setup −53.5 ps (35 endpoints) and hold −4.1 ps; func at TT and FF met;
+  shift hold −14.6, −20.3 and −20.9 ps at SS, TT and FF, the worst of each
+  ending in a tile; tile register skew with OCV 143.8, 121.2 and 115.1 ps
+  (limit 100 ps), 51.7 ps without OCV at SS;
+- power on three workloads: run on top-route-3's final netlists and SPEF
+  (the layout before this run's repairs), POWER WORKLOADS PASS, idle 4.0%
+  and partial 44.2% of 187.9 mW (``excerpts/top-route3-power.txt``); not
+  run on top-route-5's.

@@ -19,11 +19,12 @@ logic, which keeps no unit name). The north band is 68 µm tall, so that the
 buses pass under the SRAMs, and the half copies of the broadcast word (purple
 blocks over tiles 3 to 4 and 11 to 12) stand at the middle of each half.
 
-![top-route-3 final layout](runs/first-pass/tag_top_route3_final.png)
+![top-route-5 final layout](runs/first-pass/tag_top_route5_final.png)
 
-The top's final layout of run top-route-3 (flow of commits 32adf1f to
-1ee3201), drawn by cell class (`runs/first-pass/tag_top_route3_final.legend`:
+The top's final layout of run top-route-5 (flow of commits 32adf1f to
+82e9a4f), drawn by cell class (`runs/first-pass/tag_top_route5_final.legend`:
 buffers blue, flops green, clock gates red, logic orange; fill left out).
+top-route-3's is `runs/first-pass/tag_top_route3_final.png`.
 
 ## Status
 
@@ -32,23 +33,25 @@ tile-route-4 ends in SIGNOFF PASS at commit 90c37b3 (27 checks passed, 7 not
 applicable; `runs/excerpts/tile-signoff-pass.txt`), now that the bench's
 resets fall before the first clock edge.
 
-The top is not signed off. Its first routed layout, top-route-3 (RTL of
-commit 805629b, flow of commits 32adf1f to 1ee3201; records in
-`runs/top-route.rst`), has a GDS, and a whole `signoff run` on it had
-reported all but drc, levels and record when this work landed:
-lvs, routing and parasitics fail on two open clock trim nets; slack misses
-by −18.9 ps setup at SS and −8.3 ps hold at FF; electrical has 133 slew
-misses at SS; clocks misses on port register skew (129.5 ps at SS against
-50 ps) and clock pin slew at TT; every other check reported passes on its
-own items. The project's own checks on its final netlists: the scan shift
-of all 11 chains and the four-state run pass, and so do the shares; flat
-timing misses by −60.5 ps setup (func, SS) and −28.3 ps hold (shift, FF),
-and the skew across all tile registers is 146.5 ps with OCV at SS (123.2
-ps at TT, 117.0 ps at FF) against 100 ps, with the tiles' mean arrivals
-within 28 ps of each other; power on three workloads has not run on it.
-The flow now keeps the trim nets from being left open (03e7281), but the
-layout has not been rebuilt with that change; `make signoff` rebuilds
-top-route-3 but for it.
+The top is not signed off. Its run of record is top-route-5 (RTL of commit
+805629b; top-route-3's tree, global and detailed route, with the repair on
+the routed layout built again in two rounds by the flow of commits ff313ee
+to 82e9a4f; records in `runs/top-route.rst`). Its whole `signoff run
+signoff/tag_top.toml -j 6 --record`, started at f84dee3
+(`runs/excerpts/top-route5-signoff.txt`), ended in SIGNOFF OPEN: 27 checks pass, drc (on the 419 of
+the die's 2,093 windows that it draws), lvs, routing, parasitics, clocks, ir (1.20%), gatesim, crossings and
+mutants among them; slack stays open on setup at SS (−28.0 ps, 10
+endpoints; hold is met at every corner) and electrical on 11 slew pins at
+SS (10 at TT, 13 at FF); frozen, antenna, rebuilt, faults and record are
+not applicable, and record wrote the run's 19 figures to `runs/signoff.csv`. The project's own
+checks on its final netlists: the scan proof, the four-state run and the
+shares pass; the scan shift of the 11 chains had not ended
+when these lines were written (top-route-3's passed); flat timing misses by −53.5 ps setup
+(func, SS) and −20.9 ps hold (shift, FF, ending in the tiles), and the skew
+across all tile registers is 143.8 ps with OCV at SS (121.2 ps at TT, 115.1
+ps at FF) against 100 ps, 51.7 ps without OCV. Power on the three workloads
+passes on top-route-3's final netlists (idle 4.0%, partial 44.2% of full
+load) and was not run on top-route-5's.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
@@ -61,33 +64,38 @@ flow that run read.
 | coverage | 90% of lines and branches | 100% and 100% on both levels | coverage at ed870a3 | met, in CI |
 | mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | sign-off of tile-route-4, ed870a3 | met |
 | mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | mutants run at 4c08c16 | met |
-| gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 21 items, the 21st only the stale pending row | tile sign-off at 90c37b3; top: whole sign-off run on top-route-3, started at 1ee3201 | tile met, top met on the routed netlist |
+| gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: whole sign-off run on top-route-5, started at f84dee3 | met on both routed netlists |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
-| core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | setup −18.9 ps at SS (14 endpoints), hold −8.3 ps at FF (3 endpoints), on the tile's views (whole sign-off run started at 1ee3201); flat: setup −60.5 ps (func, SS), hold −28.3 ps (shift, FF) (`make flat-timing` sessions, 960345b) | top-route-3, RTL 805629b (flow 32adf1f to 1ee3201) | open |
+| core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | setup −28.0 ps at SS (10 endpoints), hold met at every corner, on the tile's views (whole sign-off run started at f84dee3); flat: setup −53.5 ps (func, SS), hold −20.9 ps (shift, FF) (`make flat-timing-*` sessions at f84dee3) | top-route-5, RTL 805629b (flow 32adf1f to 82e9a4f) | open |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4, 82a7def | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2, 805629b; the same netlist in top-route-3 | plan corrected |
 | tile utilization | 58% | 57.3% routed (3,453.7 of 6,031.7 µm²) | tile-route-4, 82a7def | met within 3 points |
-| channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-3, 960345b | met |
-| SLVT share | at most 28% of cells | 1.90% of 484,816 cells (tile 1.66%, top 3.70%) | `make shares` on top-route-3 and tile-route-4, 960345b | met |
-| skew across tile registers | at most 100 ps | 146.5 ps with OCV at SS, 117.0 ps at FF; 54.0 ps without OCV (tile means within 28.3 ps) | `make flat-timing` sessions on top-route-3, 960345b | open |
-| static IR drop | 1% tile, 2% top | tile passes; top 1.12% VDD, 1.19% VSS | sign-off of tile-route-4 (90c37b3); whole sign-off run on top-route-3, started at 1ee3201 | met |
+| channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-5, f84dee3 | met |
+| SLVT share | at most 28% of cells | 1.87% of 492,524 cells (tile 1.66%, top 3.27%) | `make shares` on top-route-5 and tile-route-4, f84dee3 | met |
+| skew across tile registers | at most 100 ps | 143.8 ps with OCV at SS, 115.1 ps at FF; 51.7 ps without OCV | `make flat-timing-*` sessions on top-route-5, f84dee3 | open |
+| static IR drop | 1% tile, 2% top | tile passes; top 1.20% (8.4 mV) | sign-off of tile-route-4 (90c37b3); whole sign-off run on top-route-5, started at f84dee3 | met |
 | tile power | | 9.49 mW on the workload's stream | sign-off of tile-route-4, 90c37b3 | measured |
-| idle and partial power | at most 15% and 55% of full load | idle 2.1%, partial 40.6% of 146.2 mW (standard cells, SRAMs apart) | `make power-workloads` at 2eaac44, routed tile (tile-route-4) with the placed top of top-cts-2, no top tree or parasitics | met there, not yet run on the routed top |
-| gated flops | at least 90% | 98.24% (31,461 of 32,026) | `make shares` on top-route-3 and tile-route-4, 960345b | met |
+| idle and partial power | at most 15% and 55% of full load | idle 4.0%, partial 44.2% of 187.9 mW (standard cells, SRAMs apart) | `make power-workloads` (scripts of 2eaac44) on the final netlists and SPEF of top-route-3 and tile-route-4, started at ff313ee | met on top-route-3; not run on top-route-5 |
+| gated flops | at least 90% | 98.24% (31,461 of 32,026) | `make shares` on top-route-5 and tile-route-4, f84dee3 | met |
 
 The locked limits give planned sizes of 48,000 cells for the tile and 34,000
 for the top, twice the 24,000 and 17,000 of the requirements; the size check
 is run against the locked figures as they stand.
 
-Open work, in order: rebuild the top's routed repair with the trims inside
-the incremental route (03e7281) so that no net is left open; the skew
-across tile registers, for which the trunk's unshared delay below its root
-must fall (top-route-4's trunk at twice the width and spacing, with the SRAM
-clock buffers beside their trunk driver, is the next trial); the last setup
-and hold misses and the 133 slew misses at SS, by a repair_design and hold
-round on the routed layout; then a whole `signoff run` that ends and
-records the top, the scan shift simulation and power on three workloads on
-the final netlists, and the remaining flat timing sessions.
+Open work, in order: the last setup misses at SS (−28.0 ps, from the core
+reset's retiming register to the pool's quarter channel registers) and the
+slew misses at the inputs of long-wire buffers. Each round of repair on the
+routed layout gains on nets that have parasitics and leaves its own new nets
+without them, and the route of the whole layout after it took back 75 and 94
+ps of setup in top-route-5's two rounds; a repair with margins for the new
+nets, or a last round that keeps the routed nets and routes only the changed
+ones, comes next. Then the skew across tile registers, for which the trunk's
+unshared delay below its root must fall (top-route-4's trunk at twice the
+width and spacing is the next trial); the shift hold misses of flat timing
+that end in the tiles; the east SRAM's clock buffer, which the leaf repair
+placed at the macro's centre instead of its pin (111.5 ps of slew at TT on
+the SRAM's clock pin, which sign-off's register clock pin limit does not
+cover); power on top-route-5's netlists.
 
 Known weaknesses of the top's bench, found by reasoning and not yet
 mended: the first-response check after a core reset has three edges of
@@ -138,8 +146,9 @@ eight cores.
 whole `signoff run` on each level and the project's own checks (`scan-shift`,
 `scan-proof`, `four-state`, `flat-timing`, `power-workloads`, `shares`), and
 fails at the end if any failed. It takes hours; the top's scan shift alone
-takes about 80 minutes in Icarus. Power on the three workloads takes about 80
-minutes (two Verilator builds of the whole design and three replays). `make handoff` collects the GDS, LEF,
+takes about 80 minutes in Icarus. Power on the three workloads took about two and a half
+hours beside other runs (two Verilator builds of the whole design and three
+replays). `make handoff` collects the GDS, LEF,
 Liberty for SS, TT and FF, netlist, SPEF, DEF and SDCs of each level under
 `build/handoff/`.
 
@@ -148,7 +157,10 @@ synth, floorplan, pdn, scan, global-place, place, checks, cts, global-route,
 detail-route, eco, final, gds and abstract. Every stage saves a database
 under `build/LEVEL/`, which is a local folder and never committed; the top's
 stages read the abstract of the routed tile. After its detailed route the
-top has three more stages, which `make top-eco` runs: the extraction of the
-routed layout (`route_extracted.spef`), the repair on it (clock trims and
-balance, setup and hold repair, `route_eco_repair.odb`) and the detailed
-route of the whole layout on its guides (`route_eco.odb`).
+top has six more stages, which `make top-eco` runs: the extraction of the
+routed layout (`route_extracted.spef`), a first repair on it (clock leaf
+slew, port register delays, clock trims and balance, repair_design, setup
+and hold repair with a 20 ps margin, `route_eco_repair.odb`), the detailed
+route of the whole layout on its guides (`route_eco.odb`), and a second
+extraction, repair (timing only) and route (`route_eco2_extracted.spef`,
+`route_eco2_repair.odb`, `route_eco2.odb`).
