@@ -35,12 +35,21 @@ proc clock_inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# centre of the iterms' cells, database units
+# centre of an iterm's pin shapes, database units: for a macro, the pin
+# on its edge, not the macro's middle (top-route-5 put the east SRAM's leaf
+# buffer at the macro's centre, and legalization moved it 37 um from the
+# pin)
+proc clock_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# centre of the iterms' pins, database units
 proc clock_centre {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
-    lassign [clock_inst_centre [$iterm getInst]] x y
+    lassign [clock_pin_centre $iterm] x y
     lappend xs $x
     lappend ys $y
   }
@@ -98,7 +107,7 @@ proc repair_clock_leaves {mode} {
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend sinks [list {*}[clock_inst_centre [$iterm getInst]] $iterm]
+        lappend sinks [list {*}[clock_pin_centre $iterm] $iterm]
       }
     }
     set groups {}

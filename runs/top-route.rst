@@ -382,8 +382,10 @@ SS, TT and FF (the worst u_head.u_output.dec_word[4]; limit 50 ps); no
 register clock pin over 60 ps at TT, the worst clock pin over it being the
 east SRAM's (u_weights.u_bank_1/clk, 111.5 ps at TT), whose leaf buffer
 was placed at the centre of the macro rather than at its pin and legalized
-beside the macro's east edge, 37 µm from the pin on its west edge (a
-weakness of ``clock_repair.tcl``, not mended); about a dozen slew misses over 320 ps at each corner,
+beside the macro's east edge, 37 µm from the pin on its west edge (the
+repair now aims at the pins' shapes; rerun on top-route-3's routed
+database up to legalization, it left the two SRAMs' leaf buffers 3.4 and
+4.8 µm from their pins; no layout has been routed with that change); about a dozen slew misses over 320 ps at each corner,
 worst 408 ps at SS, most at the inputs of the resizer's long-wire buffers.
 Each repair round improves timing on nets that have parasitics and leaves
 its own new nets without them, and the route after it takes back 70 to 95

@@ -93,9 +93,12 @@ ones, comes next. Then the skew across tile registers, for which the trunk's
 unshared delay below its root must fall (top-route-4's trunk at twice the
 width and spacing is the next trial); the shift hold misses of flat timing
 that end in the tiles; the east SRAM's clock buffer, which the leaf repair
-placed at the macro's centre instead of its pin (111.5 ps of slew at TT on
-the SRAM's clock pin, which sign-off's register clock pin limit does not
-cover); power on top-route-5's netlists.
+of top-route-5 placed at the macro's centre instead of its pin (111.5 ps of
+slew at TT on the SRAM's clock pin, which sign-off's register clock pin
+limit does not cover; the flow now aims at the pin, which put both SRAMs'
+leaf buffers within 5 µm of their pins after legalization on top-route-3's
+routed database, but no layout has been routed with it); power on
+top-route-5's netlists.
 
 Known weaknesses of the top's bench, found by reasoning and not yet
 mended: the first-response check after a core reset has three edges of
