@@ -420,6 +420,9 @@ Own checks on top-route-5's final netlists:
   layout, the top's claim was seen to fail on a copy of top-route-3's
   netlist whose scan_out[0] buffer was fed from ring_out_frame's net;
 - four-state: FOUR-STATE PASS (compile 35 s, run 50 s);
+- scan shift of the 11 chains (``make scan-shift-top``, 15:22 to 16:43
+  UTC): PASS, three runs with 0 mismatches and 0 unknown bits in each of the
+  33 chain results;
 - shares: DESIGN SHARES PASS (gated flops 98.24%, SLVT 1.87% of 492,524
   cells, the top's 3.27% of 65,372, tile utilization 57.9%, channels 6.48
   µm);

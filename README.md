@@ -45,8 +45,8 @@ endpoints; hold is met at every corner) and electrical on 11 slew pins at
 SS (10 at TT, 13 at FF); frozen, antenna, rebuilt, faults and record are
 not applicable, and record wrote the run's 19 figures to `runs/signoff.csv`. The project's own
 checks on its final netlists: the scan proof, the four-state run and the
-shares pass; the scan shift of the 11 chains had not ended
-when these lines were written (top-route-3's passed); flat timing misses by −53.5 ps setup
+shares pass; the scan shift of all 11 chains passes (three
+runs, 33 chain results, 0 mismatches); flat timing misses by −53.5 ps setup
 (func, SS) and −20.9 ps hold (shift, FF, ending in the tiles), and the skew
 across all tile registers is 143.8 ps with OCV at SS (121.2 ps at TT, 115.1
 ps at FF) against 100 ps, 51.7 ps without OCV. Power on the three workloads
