@@ -51,7 +51,10 @@ runs, 33 chain results, 0 mismatches); flat timing misses by −53.5 ps setup
 across all tile registers is 143.8 ps with OCV at SS (121.2 ps at TT, 115.1
 ps at FF) against 100 ps, 51.7 ps without OCV. Power on the three workloads
 passes on top-route-3's final netlists (idle 4.0%, partial 44.2% of full
-load) and was not run on top-route-5's.
+load) and was not run on top-route-5's. The flow after top-route-5 aims
+the clock leaf repair's buffers at their sinks' pins (ffbe2df), so `make
+signoff` builds the route ECO again with that change and does not
+reproduce top-route-5 exactly.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
