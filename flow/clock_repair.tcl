@@ -29,18 +29,11 @@ proc clock_unique_name {prefix} {
   return ${prefix}_$index
 }
 
-# centre of an instance, database units
-proc clock_inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# centre of an iterm's pin shapes, database units: for a macro, the pin
-# on its edge, not the macro's middle (top-route-5 put the east SRAM's leaf
-# buffer at the macro's centre, and legalization moved it 37 um from the
-# pin)
-proc clock_pin_centre {iterm} {
-  set box [$iterm getBBox]
+# centre of a box, database units: an instance's, or an iterm's pin
+# shapes, which for a macro is the pin on its edge, not the macro's middle
+# (top-route-5 put the east SRAM's leaf buffer at the macro's centre, and
+# legalization moved it 37 um from the pin)
+proc clock_box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -49,7 +42,7 @@ proc clock_centre {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
-    lassign [clock_pin_centre $iterm] x y
+    lassign [clock_box_centre [$iterm getBBox]] x y
     lappend xs $x
     lappend ys $y
   }
@@ -107,7 +100,7 @@ proc repair_clock_leaves {mode} {
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend sinks [list {*}[clock_pin_centre $iterm] $iterm]
+        lappend sinks [list {*}[clock_box_centre [$iterm getBBox]] $iterm]
       }
     }
     set groups {}
@@ -127,7 +120,7 @@ proc repair_clock_leaves {mode} {
     lappend groups $group
     set master [[$driver getInst] getMaster]
     lassign [clock_centre [lmap entry [lindex $groups 0] {lindex $entry 2}]] cx cy
-    lassign [clock_inst_centre [$driver getInst]] dx dy
+    lassign [clock_box_centre [[$driver getInst] getBBox]] dx dy
     set near [expr {abs($cx - $dx) + abs($cy - $dy) <= $span / 2}]
     set larger [clock_next_size [$master getName]]
     set mild [expr {[dict get $worst $name] <= 1.3 * $limit && $larger ne ""}]
