@@ -70,6 +70,10 @@ flow that run read.
 | gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: whole sign-off run on top-route-5, started at f84dee3 | met on both routed netlists |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
 | core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | setup −28.0 ps at SS (10 endpoints), hold met at every corner, on the tile's views (whole sign-off run started at f84dee3); flat: setup −53.5 ps (func, SS), hold −20.9 ps (shift, FF) (`make flat-timing-*` sessions at f84dee3) | top-route-5, RTL 805629b (flow 32adf1f to 82e9a4f) | open |
+| slew, top | at most 320 ps at every pin | 11 pins over at SS, 10 at TT, 13 at FF (worst 408.3 ps at SS) | whole sign-off run on top-route-5, started at f84dee3 | open |
+| clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | 47.2 ps at most; core_clk port registers within 40.6 ps at every corner | whole sign-off run on top-route-5, started at f84dee3 (skew: flow's sessions on its final layout) | met |
+| layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | whole sign-off run on top-route-5, started at f84dee3 | met |
+| scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-5, started at f84dee3 | met |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4, 82a7def | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2, 805629b; the same netlist in top-route-3 | plan corrected |
 | tile utilization | 58% | 57.3% routed (3,453.7 of 6,031.7 µm²) | tile-route-4, 82a7def | met within 3 points |
