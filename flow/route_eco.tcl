@@ -8,11 +8,20 @@ set reports [file dirname $::env(FLOW_OUT)]/reports
 
 # Timing repair on the routed layout: the extracted parasitics of the
 # routed nets, read for each corner, and the layout routed again.
-# New nets have no parasitics until they are routed, which makes their
-# hold look worse, not better.
+# Without a parasitics source the resizer gives every net that it changes
+# or adds no wire at all (on the tile's final layout, a net split by one
+# buffer lost all 13 fF of its wire), so its repairs looked 75 to 94 ps
+# better than the extraction after their route (top-route-5). With the
+# placement source set after the extraction is read, the nets that the
+# resizer changes get its Steiner estimate and the others keep the
+# extraction. The clock's estimate is for the M5 wires that the tree is
+# routed on, as at the tree stage. Nets changed here by odb (clock leaf
+# splits, port delays) get theirs at the next repair command.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }
+set_wire_rc -clock -layer M5
+est::set_parasitics_src placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -126,5 +126,9 @@ export PORT_BALANCE_SKIP = core_clk ring_clk core_rst_n ring_rst_n scan_*
 export PORT_BALANCE_TARGET = 25
 export ECO_DESIGN_ARGS = -slew_margin 10 -cap_margin 10
 # top-route-3's hold at FF lost up to 18 ps of the repair's 10 ps margin
-# in the route after it.
-export ECO_HOLD_MARGIN = 20
+# in the route after it, and top-route-5's first round, at 20 ps, read
+# -30.3 ps after its route: both repaired clock nets that they timed with
+# no wire (route_eco.tcl). The second round of top-route-5, which changed
+# no clock net, kept +7.3 ps of its 10 ps at FF, and 20 ps had cost 9,939
+# hold buffers and 17 more minutes of detailed routing. With estimates for
+# changed nets, both rounds use the plain HOLD_MARGIN.
