@@ -105,11 +105,12 @@ $(BUILD)/route_eco2.odb: $(BUILD)/route_eco2_repair.odb flow/detail_route.tcl $(
 
 ECO_IN := $(if $(filter 2,$(ROUTE_ECO)),$(BUILD)/route_eco2.odb,$(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/route_eco.odb,$(BUILD)/route.odb))
 
-# timing ECO on the routed layout, threshold voltages only
+# timing ECO on the routed layout: threshold voltages, and sizes where the
+# level sets ECO_SIZE_MARGIN
 $(BUILD)/eco_swaps.txt: $(ECO_IN) flow/eco.tcl $(TIMING_DEPENDS) $(LOADER)
 	$(call stage,flow/eco.tcl,$<,$@)
 
-$(BUILD)/eco.odb: $(ECO_IN) $(BUILD)/eco_swaps.txt flow/eco_apply.tcl $(LOADER)
+$(BUILD)/eco.odb: $(ECO_IN) $(BUILD)/eco_swaps.txt flow/eco_apply.tcl flow/check_guides.tcl $(LOADER)
 	$(call stage,flow/eco_apply.tcl,$<,$@,FLOW_SWAPS=$(BUILD)/eco_swaps.txt)
 
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.def &: $(BUILD)/eco.odb flow/final.tcl $(LOADER)

@@ -132,3 +132,19 @@ export ECO_DESIGN_ARGS = -slew_margin 10 -cap_margin 10
 # no clock net, kept +7.3 ps of its 10 ps at FF, and 20 ps had cost 9,939
 # hold buffers and 17 more minutes of detailed routing. With estimates for
 # changed nets, both rounds use the plain HOLD_MARGIN.
+
+# The timing ECO after the route ECO also sizes logic (eco.tcl), on the
+# extraction of the routed layout. After the route of the whole layout,
+# nets that no repair had changed moved by up to 1.8 fF on top-route-6's
+# worst path, a few ps a path, so sizes aim at a 10 ps margin. The kit's
+# slew limit is 320 ps, and the ECO aims 20 ps below it.
+export ECO_SIZE_MARGIN = 10
+export ECO_SIZE_PATHS = 100
+export ECO_SLEW_TARGET = 300
+# The detour of top-route-6's worst path went 145 um from both ends, which
+# lay 80 um apart. Hold swaps aim 3 ps high, since the route after the
+# sizes moves every wire a little.
+export ECO_DETOUR_NEAR = 100
+export ECO_DETOUR_FAR = 100
+export ECO_DETOUR_CELLS = BUFx4f_ASAP7_75t_SL INVx4_ASAP7_75t_SL
+export ECO_HOLD_TARGET = 3
