@@ -39,6 +39,7 @@ top-route-2   top   805629b GR        −158.9   −3,091    −43.9     0      
 top-route-3   top   805629b routed    −18.9    −70.9     −8.3 (5)  0        0 (6)              top-route.rst
 top-route-4   top   805629b GR        −114.3   not read  −53.1     0        not run            top-route.rst
 top-route-5   top   805629b routed    −28.1    −149.1    +13.9 (7) 0        0                  top-route.rst
+top-route-6   top   805629b routed    +5.3     0         +7.1 (8)  0        0                  top-route.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -88,6 +89,14 @@ hold are the final stage's report; hold at FF read +7.3 ps in the flow's
 own session on the final layout. Its whole sign-off run (commit f84dee3)
 ended in SIGNOFF OPEN with 27 checks passed and slack (setup −28.0 ps at
 SS) and electrical (11 slew pins at SS) open (top-route.rst).
+
+(8) top-route-6 is top-route-3's routed layout with the route ECO of
+commit 4f76eef (the placement estimate for the nets that its repairs
+change, and the plain hold margin) and the timing ECO of commit 915399d on
+its extraction: threshold voltages, one detour replaced, sizes, slew sizes
+and hold swaps, then the route of the whole layout. Its setup and SS hold
+are the final stage's report; hold at FF read +2.7 ps in the flow's own
+session on the final layout.
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from

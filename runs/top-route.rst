@@ -435,3 +435,88 @@ Own checks on top-route-5's final netlists:
   (the layout before this run's repairs), POWER WORKLOADS PASS, idle 4.0%
   and partial 44.2% of 187.9 mW (``excerpts/top-route3-power.txt``); not
   run on top-route-5's.
+
+Sixth run, top-route-6
+----------------------
+
+top-route-3's routed layout again (``route.odb`` and its extraction), with
+the repair on the routed layout of commit 4f76eef and the timing ECO of
+commit 915399d. Sources of the gap between a repair's own slack and the
+extraction after its route, read before the run:
+
+- on the tile's final layout, a net split by one buffer in a session with
+  the extraction read and no parasitics source lost all 13 fF of its wire,
+  and the buffer's new net had none: the resizer times every net that it
+  adds or changes with no wire. With the placement source set after the
+  extraction is read, both nets got the Steiner estimate (13.2 and 13.0 fF)
+  and the worst slack stayed as extracted. 4f76eef sets that source in
+  ``flow/route_eco.tcl`` and drops the first round's 20 ps hold margin, which
+  had covered clock nets timed the same way;
+- the route of the whole layout after a repair moved nets that no repair
+  had touched by up to 1.8 fF on the worst path (11.6 to 13.4 fF), a few
+  ps a path.
+
+First round, clock repairs as in top-route-5 (44 leaves over 50 ps, 16
+drivers sized, 32 nets split into 75 groups; port registers 1,020.7 to
+1,132.0 ps brought to 1,099.9 ps and later against a mean of 1,154.1 ps;
+tile pins from a 100.0 to a 23.3 ps spread; offset +53.8 ps at SS), then
+repair_design (141 slew misses, 137 buffers), setup −169.3 to +5.9 ps and
+hold with the plain 10 ps margin, 2,317 endpoints from −66.7 to −7.5 ps
+(RSZ-0064). 2,642 cells were added; the detailed route took 26.7 minutes,
+with no violations. Its extraction read setup −101.1 ps (TNS −449.9) and
+hold −45.0 ps. The second round, on that extraction: 31 slew misses (18
+buffers), setup to +5.2 ps, hold to +8.8 ps, 687 cells added, route 23.2
+minutes with no violations; its extraction read setup −106.2 ps (TNS
+−473.0) and hold −2.1 ps at FF. The estimate did not close the gap.
+
+The worst path on the first round's extraction (−101.1 ps) read +76.8 ps
+with every net estimated: the pool's reset arrives over eight BUFx4f
+long-wire stages whose nets extract at 10 to 22 fF against an estimate of
+8.5 fF each, and one net (wire33540 to wire27068) took 106 ps of wire on
+its own. The core reset's retiming register stands in the north band
+(298, 172 µm), and its repeaters took the reset down the channel between
+tiles 6 and 7 to the die's south edge (324, 15 µm) and back up to the north
+band (366, 159 µm) before the pool's logic. Such long nets extract at up to
+twice their Steiner estimate, so a repair that times the nets it changes
+on that estimate takes back its gain after the route, with or without a
+parasitics source.
+
+The timing ECO (``flow/eco.tcl``, ``flow/eco_apply.tcl``, commit
+915399d) now works on the extraction of the routed layout itself, where a
+cell that is only resized keeps its nets' parasitics:
+
+=========================================== ============== ============
+step (func and shift, SS and FF together)   setup (ps)     hold (ps)
+=========================================== ============== ============
+extraction of the second round's route      −106.2         −2.1
+threshold-voltage swaps, four rounds        −43.4          −2.1
+one detour replaced (eco_detour_0, INVx4    +6.4           −2.1
+from load_slew27392, for 2 loads, a run of
+3 cells 163 µm from both ends)
+10 cells one drive strength up              +10.3          −2.1
+274, 7, 1, 1 drivers up for pins over 300   +10.3          −2.1
+ps of slew (967 left, most on constant
+nets and drivers that cannot grow)
+1 cell to a slower flavour for hold         +10.3          +2.8
+=========================================== ============== ============
+
+514 changes, 290 of them new or larger cells; legalization with every other
+cell locked, the route of the whole layout on its guides (24.7 minutes, no
+violations). The final stage at SS::
+
+    worst slack max 5.32
+    tns max 0.00
+    worst slack min 7.12
+    tns min 0.00
+
+and a session at FF on the same layout read setup +219.4 ps and hold +2.7
+ps. Slew at SS still misses at 24 pins (30 at FF), the worst
+u_frontend.shift_eta[3]'s D pin and wire27323/A at 383.6 ps, then scan
+enable pins of the sequencer and the broadcast registers at 321 to 348 ps.
+
+A first run of the new apply stage was lost after its 24-minute route: its
+script was edited while the session ran, and OpenROAD reads a script one
+command at a time, so the session read a fragment of the edited file and
+stopped. The route of top-route-4's global route, whose trunk has twice the
+width and spacing, was tried on spare cores (6 threads) and stopped after
+45 iterations and 80 minutes with 129 violations left.
