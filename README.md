@@ -19,12 +19,14 @@ logic, which keeps no unit name). The north band is 68 µm tall, so that the
 buses pass under the SRAMs, and the half copies of the broadcast word (purple
 blocks over tiles 3 to 4 and 11 to 12) stand at the middle of each half.
 
-![top-route-5 final layout](runs/first-pass/tag_top_route5_final.png)
+![top-route-6 final layout](runs/first-pass/tag_top_route6_final.png)
 
-The top's final layout of run top-route-5 (flow of commits 32adf1f to
-82e9a4f), drawn by cell class (`runs/first-pass/tag_top_route5_final.legend`:
-buffers blue, flops green, clock gates red, logic orange; fill left out).
-top-route-3's is `runs/first-pass/tag_top_route3_final.png`.
+The top's final layout of run top-route-6 (flow of commits 4f76eef and
+915399d on top-route-3's routed layout), drawn by cell class
+(`runs/first-pass/tag_top_route6_final.legend`: buffers blue, flops green,
+clock gates red, logic orange; fill left out). Earlier runs' pictures are
+`runs/first-pass/tag_top_route5_final.png` and
+`runs/first-pass/tag_top_route3_final.png`.
 
 ## Status
 
@@ -33,28 +35,28 @@ tile-route-4 ends in SIGNOFF PASS at commit 90c37b3 (27 checks passed, 7 not
 applicable; `runs/excerpts/tile-signoff-pass.txt`), now that the bench's
 resets fall before the first clock edge.
 
-The top is not signed off. Its run of record is top-route-5 (RTL of commit
+The top is not signed off. Its run of record is top-route-6 (RTL of commit
 805629b; top-route-3's tree, global and detailed route, with the repair on
-the routed layout built again in two rounds by the flow of commits ff313ee
-to 82e9a4f; records in `runs/top-route.rst`). Its whole `signoff run
-signoff/tag_top.toml -j 6 --record`, started at f84dee3
-(`runs/excerpts/top-route5-signoff.txt`), ended in SIGNOFF OPEN: 27 checks pass, drc (on the 419 of
-the die's 2,093 windows that it draws), lvs, routing, parasitics, clocks, ir (1.20%), gatesim, crossings and
-mutants among them; slack stays open on setup at SS (−28.0 ps, 10
-endpoints; hold is met at every corner) and electrical on 11 slew pins at
-SS (10 at TT, 13 at FF); frozen, antenna, rebuilt, faults and record are
-not applicable, and record wrote the run's 19 figures to `runs/signoff.csv`. The project's own
-checks on its final netlists: the scan proof, the four-state run and the
-shares pass; the scan shift of all 11 chains passes (three
-runs, 33 chain results, 0 mismatches); flat timing misses by −53.5 ps setup
-(func, SS) and −20.9 ps hold (shift, FF, ending in the tiles), and the skew
-across all tile registers is 143.8 ps with OCV at SS (121.2 ps at TT, 115.1
-ps at FF) against 100 ps, 51.7 ps without OCV. Power on the three workloads
-passes on top-route-3's final netlists (idle 4.0%, partial 44.2% of full
-load) and was not run on top-route-5's. The flow after top-route-5 aims
-the clock leaf repair's buffers at their sinks' pins (ffbe2df), so `make
-signoff` builds the route ECO again with that change and does not
-reproduce top-route-5 exactly.
+the routed layout of commit 4f76eef and the timing ECO of commit 915399d;
+records in `runs/top-route.rst`). Its `signoff run signoff/tag_top.toml -j
+6 --record`, started at 29ffd5b, was killed by the machine's out-of-memory
+handler after 26 checks, while the flat timing and power runs of this
+session ran beside it (`runs/excerpts/top-route6-signoff.txt`): slack now
+passes at every corner and mode (42 of 42 items), and so do lock, size,
+structure, design, equiv, bench, coverage, crossings, lvs, gatesim, rtl,
+parasitics, corners, mutants, exceptions, clocks, constrained, sdc,
+placement, power and grid; electrical stays open on 24 slew pins at SS (25
+at TT, 30 at FF, worst 383.6 ps). The checks that had not ended (ir,
+macros, routing, drc, levels, goals, faults) were run again on the same
+layout with `--only`; so no whole run of top-route-6 has ended, and the
+last whole run, on top-route-5, ended in SIGNOFF OPEN. The project's own
+checks on top-route-6's final netlists: the scan proof, the four-state run
+and the shares pass; flat timing misses by −44.1 ps setup (func, SS, input
+paths whose port budget the flat session counts from the mean over all
+registers, the tiles' included) and −21.3 ps hold (shift, FF, from the scan
+inputs into the tiles), and the skew across all tile registers is 143.9 ps
+with OCV at SS (116.2 ps at TT, 113.9 ps at FF) against 100 ps, 50.9 ps
+without OCV.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
@@ -67,45 +69,41 @@ flow that run read.
 | coverage | 90% of lines and branches | 100% and 100% on both levels | coverage at ed870a3 | met, in CI |
 | mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | sign-off of tile-route-4, ed870a3 | met |
 | mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | mutants run at 4c08c16 | met |
-| gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: whole sign-off run on top-route-5, started at f84dee3 | met on both routed netlists |
+| gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: sign-off run on top-route-6, started at 29ffd5b | met on both routed netlists |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
-| core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | setup −28.0 ps at SS (10 endpoints), hold met at every corner, on the tile's views (whole sign-off run started at f84dee3); flat: setup −53.5 ps (func, SS), hold −20.9 ps (shift, FF) (`make flat-timing-*` sessions at f84dee3) | top-route-5, RTL 805629b (flow 32adf1f to 82e9a4f) | open |
-| slew, top | at most 320 ps at every pin | 11 pins over at SS, 10 at TT, 13 at FF (worst 408.3 ps at SS) | whole sign-off run on top-route-5, started at f84dee3 | open |
+| core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; the flow's sessions read setup +5.3 ps at SS, hold +7.1 ps at SS and +2.7 ps at FF); flat: setup −44.1 ps (func, SS), hold −21.3 ps (shift, FF) (`make flat-timing-*` sessions at 29ffd5b) | top-route-6, RTL 805629b (flow 4f76eef, 915399d) | met in sign-off's timing; flat timing open |
+| slew, top | at most 320 ps at every pin | 24 pins over at SS, 25 at TT, 30 at FF (worst 383.6 ps at SS) | sign-off run on top-route-6, started at 29ffd5b | open |
 | clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | 47.2 ps at most; core_clk port registers within 40.6 ps at every corner | whole sign-off run on top-route-5, started at f84dee3 (skew: flow's sessions on its final layout) | met |
 | layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | whole sign-off run on top-route-5, started at f84dee3 | met |
 | scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-5, started at f84dee3 | met |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4, 82a7def | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2, 805629b; the same netlist in top-route-3 | plan corrected |
 | tile utilization | 58% | 57.3% routed (3,453.7 of 6,031.7 µm²) | tile-route-4, 82a7def | met within 3 points |
-| channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-5, f84dee3 | met |
-| SLVT share | at most 28% of cells | 1.87% of 492,524 cells (tile 1.66%, top 3.27%) | `make shares` on top-route-5 and tile-route-4, f84dee3 | met |
-| skew across tile registers | at most 100 ps | 143.8 ps with OCV at SS, 115.1 ps at FF; 51.7 ps without OCV | `make flat-timing-*` sessions on top-route-5, f84dee3 | open |
+| channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-6, 29ffd5b | met |
+| SLVT share | at most 28% of cells | 1.89% of 485,237 cells (tile 1.66%, top 3.57%) | `make shares` on top-route-6 and tile-route-4, 29ffd5b | met |
+| skew across tile registers | at most 100 ps | 143.9 ps with OCV at SS, 113.9 ps at FF; 50.9 ps without OCV | `make flat-timing-*` sessions on top-route-6, 29ffd5b | open |
 | static IR drop | 1% tile, 2% top | tile passes; top 1.20% (8.4 mV) | sign-off of tile-route-4 (90c37b3); whole sign-off run on top-route-5, started at f84dee3 | met |
 | tile power | | 9.49 mW on the workload's stream | sign-off of tile-route-4, 90c37b3 | measured |
 | idle and partial power | at most 15% and 55% of full load | idle 4.0%, partial 44.2% of 187.9 mW (standard cells, SRAMs apart) | `make power-workloads` (scripts of 2eaac44) on the final netlists and SPEF of top-route-3 and tile-route-4, started at ff313ee | met on top-route-3; not run on top-route-5 |
-| gated flops | at least 90% | 98.24% (31,461 of 32,026) | `make shares` on top-route-5 and tile-route-4, f84dee3 | met |
+| gated flops | at least 90% | 98.24% (31,461 of 32,026) | `make shares` on top-route-6 and tile-route-4, 29ffd5b | met |
 
 The locked limits give planned sizes of 48,000 cells for the tile and 34,000
 for the top, twice the 24,000 and 17,000 of the requirements; the size check
 is run against the locked figures as they stand.
 
-Open work, in order: the last setup misses at SS (−28.0 ps, from the core
-reset's retiming register to the pool's quarter channel registers) and the
-slew misses at the inputs of long-wire buffers. Each round of repair on the
-routed layout gains on nets that have parasitics and leaves its own new nets
-without them, and the route of the whole layout after it took back 75 and 94
-ps of setup in top-route-5's two rounds; a repair with margins for the new
-nets, or a last round that keeps the routed nets and routes only the changed
-ones, comes next. Then the skew across tile registers, for which the trunk's
-unshared delay below its root must fall (top-route-4's trunk at twice the
-width and spacing is the next trial); the shift hold misses of flat timing
-that end in the tiles; the east SRAM's clock buffer, which the leaf repair
-of top-route-5 placed at the macro's centre instead of its pin (111.5 ps of
-slew at TT on the SRAM's clock pin, which sign-off's register clock pin
-limit does not cover; the flow now aims at the pin, which put both SRAMs'
-leaf buffers within 5 µm of their pins after legalization on top-route-3's
-routed database, but no layout has been routed with it); power on
-top-route-5's netlists.
+Open work, in order: the slew misses, most on nets that cross the tile row
+between the south and the north band through the 6.48 µm channels on M3,
+whose resistance no driver size mends (a repeater in the channel, or such
+nets on the layers above the tiles, comes next); a whole sign-off run of
+top-route-6 with nothing beside it; the skew across tile registers, for
+which the trunk's unshared delay below its root must fall (the route of
+top-route-4's trunk at twice the width and spacing did not converge); the
+flat timing misses, which are port paths whose budget flat timing counts
+from the mean over all registers and scan inputs into the tiles. The repair
+on the routed layout still loses about 100 ps of setup after its route in
+each round, with or without estimates for the nets that it changes, because
+long nets extract at up to twice their Steiner estimate; the timing ECO on
+the extraction closed setup and hold in its place.
 
 Known weaknesses of the top's bench, found by reasoning and not yet
 mended: the first-response check after a core reset has three edges of
@@ -114,7 +112,16 @@ rounding set R covers requantization shift 1 only; and at a mid-run reset
 the ring node's input is held at 0, so a reset that acts one edge late is
 caught only by the random-start check at time 0. Three top mutants survive
 (27 of 30 caught); the run's notes on them are in
-runs/excerpts/top-route3-signoff.txt.
+runs/excerpts/top-route6-signoff.txt. Reading them against the
+specification, two change nothing that it defines (an extra load of the
+head's factor register that is overwritten before any read, and one
+shadow byte loaded half a ring cycle early while nothing reads it). The
+third (tile 6's gate held open outside reset and shut during it) breaks
+the plan's gating of an idle tile's clock, but no port shows it, and the
+bench may not look inside the design; a project script that counts each
+tile's clock pin toggles in the idle workload would catch it and is not
+written. The bench does not read scan_out; the scan proof shows it 0 with
+scan_en at 0 on the netlists.
 
 ## RTL freeze
 
