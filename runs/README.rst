@@ -96,7 +96,10 @@ change, and the plain hold margin) and the timing ECO of commit 915399d on
 its extraction: threshold voltages, one detour replaced, sizes, slew sizes
 and hold swaps, then the route of the whole layout. Its setup and SS hold
 are the final stage's report; hold at FF read +2.7 ps in the flow's own
-session on the final layout.
+session on the final layout. Its sign-off run (commit 29ffd5b) passed
+slack at every corner and mode and left electrical open (24 slew pins at
+SS) before the machine's out-of-memory handler killed it
+(top-route.rst).
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from

@@ -520,3 +520,54 @@ command at a time, so the session read a fragment of the edited file and
 stopped. The route of top-route-4's global route, whose trunk has twice the
 width and spacing, was tried on spare cores (6 threads) and stopped after
 45 iterations and 80 minutes with 129 violations left.
+
+Sign-off of top-route-6
+-----------------------
+
+``signoff run signoff/tag_top.toml -j 6 --record``, started at 20:36 UTC
+at commit 29ffd5b, whose pending list no longer held the slack row. At
+about 21:40 UTC the machine's out-of-memory handler killed its process
+(14.8 GB resident), while the flat timing sessions and the power run of
+the three workloads ran beside it; no verdict line, report or record row
+was written (``excerpts/top-route6-signoff.txt``). By then:
+
+- passed (22): lock, size, structure, design, equiv, bench, coverage,
+  crossings, lvs, gatesim, rtl, parasitics, slack (42 of 42 items: setup
+  and hold at SS, TT and FF in both modes), corners, mutants (27 of 30, the
+  same three survivors), exceptions, clocks, constrained, sdc, placement,
+  power, grid;
+- open: electrical, slew over 320 ps at 24 pins at SS, 25 at TT and 30 at
+  FF, the worst 383.6 ps at u_frontend.shift_eta[3]'s D pin and at
+  wire27323/A, whose net runs from wire27324 at the die's south edge (y =
+  16 µm) up the channel between two tiles to the north band (y = 159 µm)
+  on M3;
+- not applicable: rebuilt, frozen, antenna.
+
+The checks that had not ended run again on the same layout with
+``--only ir,macros,routing,drc,levels,goals,faults`` and their own output
+folder, from 22:10 UTC (results below).
+
+Own checks on top-route-6's final netlists (commit 29ffd5b):
+
+- scan proof of both levels: PASS, including scan_out at 0 with scan_en at
+  0 from any state;
+- four-state: FOUR-STATE PASS on both levels;
+- scan shift of the 11 chains (``make scan-shift-top``, 21:02 to 22:23
+  UTC, beside the sign-off run): PASS, three runs with 0 mismatches and 0
+  unknown bits in each of the 33 chain results;
+- shares: DESIGN SHARES PASS (gated flops 98.24%, SLVT 1.89% of 485,237
+  cells, the top's 3.57% of 58,085, tile utilization 57.9%, channels 6.48
+  µm). The top has 7,287 fewer cells than top-route-5: its first round
+  added 2,642 cells, against 10,200 with top-route-5's 20 ps hold margin;
+- flat timing, all six sessions (``excerpts/top-route6-flat.txt``): func at
+  SS setup −44.1 ps (37 endpoints, none ending in the tiles; the worst
+  listed are input paths from jet_valid, whose port budget the flat session
+  counts from the mean clock arrival over all 485,000 registers, 1,197.8
+  ps, the tiles' included) and hold −8.9 ps (ending in tile 2, from
+  u_distribute); func hold −5.5 ps at TT and −2.5 ps at FF; shift hold
+  −14.4, −19.8 and −21.3 ps at SS, TT and FF, the worst from the scan
+  inputs into the tiles' first scan flops; tile register skew with OCV
+  143.9, 116.2 and 113.9 ps (limit 100 ps), 50.9 ps without OCV at SS;
+- the SRAMs' clock pins, now fed by leaf buffers aimed at their pins, see
+  21.7 and 22.9 ps of slew at TT (111.5 ps at the east SRAM in
+  top-route-5), by a session on the final layout.

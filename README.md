@@ -50,8 +50,9 @@ at TT, 30 at FF, worst 383.6 ps). The checks that had not ended (ir,
 macros, routing, drc, levels, goals, faults) were run again on the same
 layout with `--only`; so no whole run of top-route-6 has ended, and the
 last whole run, on top-route-5, ended in SIGNOFF OPEN. The project's own
-checks on top-route-6's final netlists: the scan proof, the four-state run
-and the shares pass; flat timing misses by −44.1 ps setup (func, SS, input
+checks on top-route-6's final netlists: the scan proof, the four-state run,
+the scan shift of all 11 chains (three runs, 0 mismatches) and the shares
+pass; flat timing misses by −44.1 ps setup (func, SS, input
 paths whose port budget the flat session counts from the mean over all
 registers, the tiles' included) and −21.3 ps hold (shift, FF, from the scan
 inputs into the tiles), and the skew across all tile registers is 143.9 ps
@@ -73,9 +74,9 @@ flow that run read.
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
 | core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; the flow's sessions read setup +5.3 ps at SS, hold +7.1 ps at SS and +2.7 ps at FF); flat: setup −44.1 ps (func, SS), hold −21.3 ps (shift, FF) (`make flat-timing-*` sessions at 29ffd5b) | top-route-6, RTL 805629b (flow 4f76eef, 915399d) | met in sign-off's timing; flat timing open |
 | slew, top | at most 320 ps at every pin | 24 pins over at SS, 25 at TT, 30 at FF (worst 383.6 ps at SS) | sign-off run on top-route-6, started at 29ffd5b | open |
-| clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | 47.2 ps at most; core_clk port registers within 40.6 ps at every corner | whole sign-off run on top-route-5, started at f84dee3 (skew: flow's sessions on its final layout) | met |
+| clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | clocks passes (16 of 16 items); the SRAMs' clock pins 21.7 and 22.9 ps at TT | sign-off run on top-route-6, started at 29ffd5b; SRAM pins by the flow's session on its final layout | met |
 | layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | whole sign-off run on top-route-5, started at f84dee3 | met |
-| scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-5, started at f84dee3 | met |
+| scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-6, 29ffd5b | met |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4, 82a7def | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2, 805629b; the same netlist in top-route-3 | plan corrected |
 | tile utilization | 58% | 57.3% routed (3,453.7 of 6,031.7 µm²) | tile-route-4, 82a7def | met within 3 points |
