@@ -547,7 +547,8 @@ The checks that had not ended run again on the same layout with
 ``--only ir,macros,routing,drc,levels,goals,faults`` and their own output
 folder, from 22:10 UTC (results below).
 
-Own checks on top-route-6's final netlists (commit 29ffd5b):
+Own checks on top-route-6's final netlists (scan proof, four-state and
+shares at commit 29ffd5b, the rest at 0a8bf41):
 
 - scan proof of both levels: PASS, including scan_out at 0 with scan_en at
   0 from any state;
@@ -568,6 +569,10 @@ Own checks on top-route-6's final netlists (commit 29ffd5b):
   −14.4, −19.8 and −21.3 ps at SS, TT and FF, the worst from the scan
   inputs into the tiles' first scan flops; tile register skew with OCV
   143.9, 116.2 and 113.9 ps (limit 100 ps), 50.9 ps without OCV at SS;
+- power on the three workloads (``make power-workloads`` on a copy of
+  the final netlist and SPEF, 20:32 to 22:54 UTC, started at 915399d):
+  POWER WORKLOADS PASS, idle 4.1% and partial 44.2% of 188.1 mW
+  (``excerpts/top-route6-power.txt``);
 - the SRAMs' clock pins, now fed by leaf buffers aimed at their pins, see
   21.7 and 22.9 ps of slew at TT (111.5 ps at the east SRAM in
   top-route-5), by a session on the final layout.

@@ -57,7 +57,8 @@ paths whose port budget the flat session counts from the mean over all
 registers, the tiles' included) and −21.3 ps hold (shift, FF, from the scan
 inputs into the tiles), and the skew across all tile registers is 143.9 ps
 with OCV at SS (116.2 ps at TT, 113.9 ps at FF) against 100 ps, 50.9 ps
-without OCV.
+without OCV. Power on the three workloads passes on top-route-6's final
+netlists (idle 4.1%, partial 44.2% of 188.1 mW).
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
@@ -72,20 +73,20 @@ flow that run read.
 | mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | mutants run at 4c08c16 | met |
 | gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: sign-off run on top-route-6, started at 29ffd5b | met on both routed netlists |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
-| core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; the flow's sessions read setup +5.3 ps at SS, hold +7.1 ps at SS and +2.7 ps at FF); flat: setup −44.1 ps (func, SS), hold −21.3 ps (shift, FF) (`make flat-timing-*` sessions at 29ffd5b) | top-route-6, RTL 805629b (flow 4f76eef, 915399d) | met in sign-off's timing; flat timing open |
+| core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; the flow's sessions read setup +5.3 ps at SS, hold +7.1 ps at SS and +2.7 ps at FF); flat: setup −44.1 ps (func, SS), hold −21.3 ps (shift, FF) (`make flat-timing-*` sessions at 0a8bf41) | top-route-6, RTL 805629b (flow 4f76eef, 915399d) | met in sign-off's timing; flat timing open |
 | slew, top | at most 320 ps at every pin | 24 pins over at SS, 25 at TT, 30 at FF (worst 383.6 ps at SS) | sign-off run on top-route-6, started at 29ffd5b | open |
 | clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | clocks passes (16 of 16 items); the SRAMs' clock pins 21.7 and 22.9 ps at TT | sign-off run on top-route-6, started at 29ffd5b; SRAM pins by the flow's session on its final layout | met |
 | layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | whole sign-off run on top-route-5, started at f84dee3 | met |
-| scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-6, 29ffd5b | met |
+| scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-6, 0a8bf41 | met |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4, 82a7def | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2, 805629b; the same netlist in top-route-3 | plan corrected |
 | tile utilization | 58% | 57.3% routed (3,453.7 of 6,031.7 µm²) | tile-route-4, 82a7def | met within 3 points |
 | channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-6, 29ffd5b | met |
 | SLVT share | at most 28% of cells | 1.89% of 485,237 cells (tile 1.66%, top 3.57%) | `make shares` on top-route-6 and tile-route-4, 29ffd5b | met |
-| skew across tile registers | at most 100 ps | 143.9 ps with OCV at SS, 113.9 ps at FF; 50.9 ps without OCV | `make flat-timing-*` sessions on top-route-6, 29ffd5b | open |
-| static IR drop | 1% tile, 2% top | tile passes; top 1.20% (8.4 mV) | sign-off of tile-route-4 (90c37b3); whole sign-off run on top-route-5, started at f84dee3 | met |
+| skew across tile registers | at most 100 ps | 143.9 ps with OCV at SS, 113.9 ps at FF; 50.9 ps without OCV | `make flat-timing-*` sessions on top-route-6, 0a8bf41 | open |
+| static IR drop | 1% tile, 2% top | tile passes; top 1.16% (8.1 mV, VSS; VDD 1.09%) | sign-off of tile-route-4 (90c37b3); ir of top-route-6, `--only` run after the whole run was killed, started at 0a8bf41 | met |
 | tile power | | 9.49 mW on the workload's stream | sign-off of tile-route-4, 90c37b3 | measured |
-| idle and partial power | at most 15% and 55% of full load | idle 4.0%, partial 44.2% of 187.9 mW (standard cells, SRAMs apart) | `make power-workloads` (scripts of 2eaac44) on the final netlists and SPEF of top-route-3 and tile-route-4, started at ff313ee | met on top-route-3; not run on top-route-5 |
+| idle and partial power | at most 15% and 55% of full load | idle 4.1%, partial 44.2% of 188.1 mW (standard cells, SRAMs apart) | `make power-workloads` on the final netlists and SPEF of top-route-6 and tile-route-4, started at 915399d | met |
 | gated flops | at least 90% | 98.24% (31,461 of 32,026) | `make shares` on top-route-6 and tile-route-4, 29ffd5b | met |
 
 The locked limits give planned sizes of 48,000 cells for the tile and 34,000
