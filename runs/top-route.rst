@@ -543,9 +543,16 @@ was written (``excerpts/top-route6-signoff.txt``). By then:
   on M3;
 - not applicable: rebuilt, frozen, antenna.
 
-The checks that had not ended run again on the same layout with
-``--only ir,macros,routing,drc,levels,goals,faults`` and their own output
-folder, from 22:10 UTC (results below).
+The checks that had not ended ran again on the same layout with
+``--only ir,macros,routing,drc,levels,goals,faults -j 8`` and an output
+folder of their own, from 22:10 to 23:06 UTC at commit 0a8bf41: ir passed
+(static drop 1.09% on VDD and 1.16%, 8.1 mV, on VSS), and so did macros,
+routing, drc (419 of the die's 2,093 windows; 232,145 markers in the 18
+rules that stock blocks break too) and levels; faults is not applicable.
+goals failed, because an ``--only`` run without bench measures none of the
+bench figures that the goals judge; in top-route-5's whole run they
+passed. No whole run of top-route-6 has ended, so the top is not signed
+off on it.
 
 Own checks on top-route-6's final netlists (scan proof, four-state and
 shares at commit 29ffd5b, the rest at 0a8bf41):

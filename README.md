@@ -46,10 +46,11 @@ passes at every corner and mode (42 of 42 items), and so do lock, size,
 structure, design, equiv, bench, coverage, crossings, lvs, gatesim, rtl,
 parasitics, corners, mutants, exceptions, clocks, constrained, sdc,
 placement, power and grid; electrical stays open on 24 slew pins at SS (25
-at TT, 30 at FF, worst 383.6 ps). The checks that had not ended (ir,
-macros, routing, drc, levels, goals, faults) were run again on the same
-layout with `--only`; so no whole run of top-route-6 has ended, and the
-last whole run, on top-route-5, ended in SIGNOFF OPEN. The project's own
+at TT, 30 at FF, worst 383.6 ps). The checks that had not ended were run
+again on the same layout with `--only`: ir (1.16%), macros, routing, drc
+and levels pass, and goals cannot be judged there, since such a run
+measures no bench figures. So no whole run of top-route-6 has ended, and
+the last whole run, on top-route-5, ended in SIGNOFF OPEN. The project's own
 checks on top-route-6's final netlists: the scan proof, the four-state run,
 the scan shift of all 11 chains (three runs, 0 mismatches) and the shares
 pass; flat timing misses by −44.1 ps setup (func, SS, input
@@ -76,7 +77,7 @@ flow that run read.
 | core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; the flow's sessions read setup +5.3 ps at SS, hold +7.1 ps at SS and +2.7 ps at FF); flat: setup −44.1 ps (func, SS), hold −21.3 ps (shift, FF) (`make flat-timing-*` sessions at 0a8bf41) | top-route-6, RTL 805629b (flow 4f76eef, 915399d) | met in sign-off's timing; flat timing open |
 | slew, top | at most 320 ps at every pin | 24 pins over at SS, 25 at TT, 30 at FF (worst 383.6 ps at SS) | sign-off run on top-route-6, started at 29ffd5b | open |
 | clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | clocks passes (16 of 16 items); the SRAMs' clock pins 21.7 and 22.9 ps at TT | sign-off run on top-route-6, started at 29ffd5b; SRAM pins by the flow's session on its final layout | met |
-| layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | whole sign-off run on top-route-5, started at f84dee3 | met |
+| layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | top-route-6: lvs and parasitics in the sign-off run started at 29ffd5b, routing and drc in the `--only` run started at 0a8bf41 | met |
 | scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-6, 0a8bf41 | met |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4, 82a7def | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2, 805629b; the same netlist in top-route-3 | plan corrected |
