@@ -180,8 +180,10 @@ proc try_larger {inst pin kind} {
   return 0
 }
 
-# A level that sets ECO_SIZE_MARGIN resizes too.
-if {[info exists ::env(ECO_SIZE_MARGIN)]} {
+# A level that sets ECO_SIZE_MARGIN resizes too, but for a pass with
+# FLOW_ECO_SIZES = 0, which changes flavours only and so needs no route.
+set sizes [expr {[info exists ::env(ECO_SIZE_MARGIN)] && (![info exists ::env(FLOW_ECO_SIZES)] || $::env(FLOW_ECO_SIZES))}]
+if {$sizes} {
   # Detours: a run of buffers and inverters on a failing path that leaves
   # its source for more than ECO_DETOUR_FAR um and comes back to within
   # ECO_DETOUR_NEAR um of it gets one cell near its end, fed from the run's
@@ -406,10 +408,12 @@ if {[info exists ::env(ECO_SIZE_MARGIN)]} {
     incr restored
   }
   puts "eco size: $restored cells restored for hold"
+}
 
-  # Hold misses within ECO_HOLD_TARGET ps: logic on the path goes to a
-  # slower threshold voltage where the endpoint gains and setup loses
-  # nothing. Such a swap changes no wire.
+# A level that sets ECO_HOLD_TARGET mends hold misses within it: logic on
+# the path goes to a slower threshold voltage where the endpoint gains and
+# setup loses nothing. Such a swap changes no wire.
+if {[info exists ::env(ECO_HOLD_TARGET)]} {
   proc slower {master} {
     foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
       if {[string match *$from $master]} {

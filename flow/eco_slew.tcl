@@ -12,7 +12,7 @@ load_constraints
 #    above or back, runs some 143 um of M3 in a channel between tiles, with
 #    5.3 kOhm and 35 fF, 30 fF of it coupling (net27321 of top-route-6). The
 #    channels have no rows, so no repeater fits there: such a net is routed
-#    again at twice the width and spacing.
+#    again at twice the spacing, which takes most of the coupling away.
 #  - On any other net, the loads over the target take a buffer of their
 #    own, placed beside them: cells in groups at most ECO_SLEW_SPAN um
 #    across, and each tile pin alone, since one carries up to 15 fF, where
@@ -249,9 +249,13 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_sl
 source flow/check_guides.tcl
 check_guides
 
-# Nets across the tile row: twice the width and spacing on every routing
-# layer, set after the incremental route, which stopped on nets with a
-# non-default rule at the top (GRT-0228); they keep their guides.
+# Nets across the tile row: twice the spacing on every routing layer, at
+# the default width, set after the incremental route, which stopped on
+# nets with a non-default rule at the top (GRT-0228); they keep their
+# guides. At twice the width too, top-route-7's route stood at 45 to 54
+# violations for its last eight iterations, all but a few of them 'Rect
+# Only' on M4 and M5: the kit's M2 to M5 take rectangles only, and their
+# width tables hold no width between one and five times the minimum.
 if {[llength $crossing]} {
   set tech [$db getTech]
   set widths {}
@@ -263,7 +267,7 @@ if {[llength $crossing]} {
       set on 1
     }
     if {$on && [$layer getType] eq "ROUTING"} {
-      lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]
+      lappend widths [$layer getName] [expr {1.0 * [$layer getWidth] / $dbu}]
       lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
     }
     if {[$layer getName] eq $high} {
@@ -275,7 +279,7 @@ if {[llength $crossing]} {
   foreach net $crossing {
     $net setNonDefaultRule $rule
     dict set changed [$net getName] 1
-    puts "eco slew: [$net getName] across the tile row at twice the width and spacing"
+    puts "eco slew: [$net getName] across the tile row at twice the spacing"
   }
 }
 

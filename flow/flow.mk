@@ -28,7 +28,7 @@ endef
 
 LOADER := flow/load.tcl $(FLOW_SDC) flow/$(LEVEL)/config.mk flow/common.mk
 
-.PHONY: synth floorplan pdn scan global_place place checks abstract cts global_route detail_route route_eco eco eco_slew final gds
+.PHONY: synth floorplan pdn scan global_place place checks abstract cts global_route detail_route route_eco eco eco_slew eco_last final gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -43,6 +43,7 @@ detail_route: $(BUILD)/route.odb
 route_eco: $(BUILD)/route_eco.odb
 eco: $(BUILD)/eco.odb
 eco_slew: $(BUILD)/eco_slew.odb
+eco_last: $(BUILD)/eco_last.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 abstract: $(BUILD)/abstract/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/abstract/$(LEVEL)_$(corner).lib)
@@ -116,11 +117,22 @@ $(BUILD)/eco.odb: $(ECO_IN) $(BUILD)/eco_swaps.txt flow/eco_apply.tcl flow/check
 
 # electrical ECO after the timing ECO, where the level names the buffer
 # for it: loads over the slew target get buffers of their own, and nets
-# across the tile row twice the width and spacing
+# across the tile row twice the spacing
 $(BUILD)/eco_slew.odb: $(BUILD)/eco.odb flow/eco_slew.tcl flow/check_guides.tcl $(TIMING_DEPENDS) $(LOADER)
 	$(call stage,flow/eco_slew.tcl,$<,$@)
 
-FINAL_IN := $(if $(ECO_SLEW_BUFFER),$(BUILD)/eco_slew.odb,$(BUILD)/eco.odb)
+# A last timing ECO on the electrical ECO's routed layout and its own
+# extraction, flavour swaps only: the route of the whole layout in between
+# moves every wire a little (top-route-7's timing ECO read +10.4 ps of
+# setup slack by its own estimate and -0.9 ps on the extraction after its
+# route). A flavour swap keeps every wire, so nothing is routed again.
+$(BUILD)/eco_last_swaps.txt: $(BUILD)/eco_slew.odb flow/eco.tcl $(TIMING_DEPENDS) $(LOADER)
+	$(call stage,flow/eco.tcl,$<,$@,FLOW_ECO_SIZES=0)
+
+$(BUILD)/eco_last.odb: $(BUILD)/eco_slew.odb $(BUILD)/eco_last_swaps.txt flow/eco_apply.tcl flow/check_guides.tcl $(LOADER)
+	$(call stage,flow/eco_apply.tcl,$<,$@,FLOW_SWAPS=$(BUILD)/eco_last_swaps.txt)
+
+FINAL_IN := $(if $(ECO_SLEW_BUFFER),$(BUILD)/eco_last.odb,$(BUILD)/eco.odb)
 
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.def &: $(FINAL_IN) flow/final.tcl $(LOADER)
 	$(call stage,flow/final.tcl,$<,$(BUILD)/final.odb)
