@@ -702,3 +702,63 @@ The layout after the timing ECO (``eco.odb``), the last stage that ended,
 drawn by ``scripts/layout_picture.py`` by cell class:
 ``first-pass/tag_top_route7_eco.png`` (legend beside it, as the script
 printed it; fill left out).
+
+top-route-7, finished from its timing ECO
+-----------------------------------------
+
+The build folder came back in the next session with every database of
+top-route-7 up to its timing ECO's routed layout (``eco.odb``). The
+electrical ECO's route had been killed by the stop, and its log of that
+route (kept beside the build, not committed) shows what held it: of the
+last 45 to 54 violations, all but a few were 'Rect Only' on M4 and M5. The
+kit's M2 to M5 take rectangles only, and their width tables hold no width
+between one and five times the minimum, so a net at twice the width cannot
+bend or take a via on them cleanly. The flow changed after the timing ECO
+only, and the run went on from ``eco.odb`` at 8 threads:
+
+- ``flow/eco_slew.tcl`` (commit 914361a): the crossing nets at twice the
+  spacing and the default width.
+- ``flow/eco.tcl`` and the stages ``eco_last_swaps.txt`` and
+  ``eco_last.odb`` (914361a): a last timing ECO on the electrical ECO's
+  routed layout and its own extraction, flavour swaps only, applied without
+  a route. Neither level's first ECO changes: the tile's, run again on its
+  routed layout, wrote the same swap list, and the top's has no endpoint
+  that the new code reaches.
+- ``flow/eco.tcl`` (941e354): a hold miss that the logic's flavours cannot
+  mend takes a slower flavour of its own flop, on the same terms as the
+  logic's swaps.
+
+Tried first, on ``eco.odb`` in a scratch session: the swaps-only pass took
+setup from −0.9 to +7.8 ps, hold +3.8 ps (SS and FF together), with 25
+cells to a faster flavour and 20 of them put back for hold.
+
+The electrical ECO, as before, found 3,504 pins over 220 ps at SS or FF,
+added 5 BUFx4 for groups of cell loads and took the wires of all 61,443
+nets out; the 20 nets across the tile row took twice the spacing. Its
+detailed route: 22,135, 3,370, 2,366, 141, 15, 2, 2 and 0 violations, 41.3
+minutes, peak 17.2 GB. Its last timing ECO read setup +5.2 ps (no swap
+needed at the 5 ps margin) and hold −5.2 ps: the route of the whole layout
+moves the clock nets' wires too. Hold swaps of five gates left one miss,
+−1.96 ps at FF from ``u_tile_13/res_data[12]`` through an AO22x1 and an
+OR4x1, both already at R, to ``u_head.u_pool.tile_byte[108]``; that
+flop at R in place of L read +2.82 ps, with setup unchanged (commit
+941e354, six swaps in all). The final stage and GDS followed (09:48 and
+09:50 UTC).
+
+A session of the flow on the final layout and its SPEF
+(``flow/final.tcl``'s extraction), func constraints, one corner a session:
+
+====== ========= ========= ===============================
+corner setup     hold      pins over the 320 ps slew limit
+====== ========= ========= ===============================
+SS     +5.24     +11.00    0
+FF     +212.37   +2.82     0
+====== ========= ========= ===============================
+
+Times in ps. The slew count is of pins that carry a limit: the cells' and
+the SRAMs'. The tile's timing views set none on its pins, so its input
+pins are not counted here (flat timing judges them).
+
+The final layout drawn by ``scripts/layout_picture.py`` by cell class:
+``first-pass/tag_top_route7_final.png`` (legend beside it, as the script
+printed it; fill left out).
