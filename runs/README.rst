@@ -40,7 +40,7 @@ top-route-3   top   805629b routed    −18.9    −70.9     −8.3 (5)  0      
 top-route-4   top   805629b GR        −114.3   not read  −53.1     0        not run            top-route.rst
 top-route-5   top   805629b routed    −28.1    −149.1    +13.9 (7) 0        0                  top-route.rst
 top-route-6   top   805629b routed    +5.3     0         +7.1 (8)  0        0                  top-route.rst
-top-route-7   top   805629b ECO       −0.9     not read  +3.8 (9)  0        46 (9)             top-route.rst
+top-route-7   top   805629b routed    +5.2     0         +11.0 (9) 0        0                  top-route.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -105,11 +105,16 @@ SS) before the machine's out-of-memory handler killed it
 (9) top-route-7 is the first rebuild of both levels from an empty build
 folder by the committed flow (commit 0c948ff and the electrical ECO stage
 of eb44b64), after the machine was replaced: the tile as tile-route-4, the
-top with a detailed route of its own and every repair, the timing ECO and
-the electrical ECO after it (top-route.rst). Setup and hold are the electrical ECO's
-own reading of the timing ECO's routed layout (``eco.odb``), SS and FF
-together; the DRC column is the electrical ECO's detailed route, stopped at
-46 violations when the work landed, so there is no final stage.
+top with a detailed route of its own, every repair and the timing ECO.
+Its timing ECO's routed layout read setup −0.9 ps and hold +3.8 ps (SS and
+FF together), and the electrical ECO's route at twice the width stood at
+46 violations when that session's work landed. In the next session the run
+went on from that layout with the flow of commits 914361a and 941e354: the
+electrical ECO at twice the spacing (route 41.3 minutes, 0 violations)
+and a last timing ECO of flavour swaps only. Its setup and SS hold are the
+final stage's report; hold at FF read +2.82 ps in the flow's own session
+on the final layout. Its whole sign-off run (started at 445b5a3) ended in
+SIGNOFF PASS (excerpts/top-route7-signoff.txt, top-route.rst).
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from

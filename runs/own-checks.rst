@@ -61,11 +61,17 @@ Flat timing (``make flat-timing``)
 SPEF and the tile SPEF once for each of the sixteen copies, then the mode's
 SDC, and reports setup, hold, unannotated nets and the spread of clock
 arrival over every tile register, one sta session for each mode and corner.
-It has run only as a trial (placed top, routed tile), which always fails:
-inside one tile the clock arrives within 28.7 ps at SS. Bad inputs: a
+When this record was first written it had run only as a trial (placed
+top, routed tile), which always fails: inside one tile the clock arrives
+within 28.7 ps at SS. It has since run on the final layouts of
+top-route-3, top-route-5, top-route-6 and top-route-7 (``excerpts/``, and
+top-route.rst), and since commit d41c81f it also judges slew at every
+pin, the tiles' inside included, tie nets left out. Bad inputs: a
 missing tile SPEF, a tile SPEF with 200 nets removed (3,200 unannotated
 drivers), the top SPEF given as the tile's, and a netlist with two drivers
-on a port, each failed.
+on a port, each failed; for slew, the routed top of top-route-7 before its
+repairs failed with 447 pins over the limit
+(``excerpts/flat-slew-bad-input.txt``).
 
 Power on three workloads (``make power-workloads``)
 ---------------------------------------------------

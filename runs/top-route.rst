@@ -762,3 +762,53 @@ pins are not counted here (flat timing judges them).
 The final layout drawn by ``scripts/layout_picture.py`` by cell class:
 ``first-pass/tag_top_route7_final.png`` (legend beside it, as the script
 printed it; fill left out).
+
+Sign-off and the project's own checks on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first whole ``signoff run signoff/tag_top.toml -j 10 --record``, started
+at 09:50 UTC at commit 941e354, passed every check that had ended (lock,
+size, design, structure, equiv, bench, coverage, gatesim, grid, placement,
+mutants, rtl, lvs, crossings, macros, parasitics, corners and slack, 42 of
+42 items) and failed electrical on one item only: every electrical item
+passed, and the pending row ``tag_top:electrical`` then had nothing under
+it. The row was taken out (445b5a3) and that run stopped.
+
+The second, started at 10:57 UTC at 445b5a3 with the flat timing
+sessions and the top's scan shift beside it, ended at about 12:40 UTC in
+SIGNOFF PASS: 29 checks passed, 5 not applicable (frozen, antenna,
+rebuilt, faults, record); slack 42 of 42 items, electrical 13 of 13, drc
+on 419 of 2,093 windows, ir, routing and levels among them
+(``excerpts/top-route7-signoff.txt``; its ``--record`` wrote the top's rows
+of ``signoff.csv``: setup +5.2 ps, hold +2.8 ps, 196.5 mW, 875,694 µm of
+wire). Its routing check held the 20 nets at twice the spacing to the
+LEF's spacing, not to their own rule, as its note says; the rule is the
+flow's aim for their coupling, not a kit rule.
+
+The project's own checks on the final netlists of top-route-7 and of the
+tile, this session:
+
+- Scan shift of the top (``make scan-shift-top``): 11 chains, three runs,
+  0 mismatches; of the tile: PASS. Scan proof of both levels: PASS.
+  Four-state runs of both levels: PASS.
+- Shares (``make shares``): gated flops 98.24% (31,461 of 32,026), SLVT
+  1.88% of 485,407 cells (tile 1.66%, top 3.52%), tile utilization 57.9%
+  (3,491.1 of 6,031.7 µm², fill left out), channels 6.48 µm: PASS.
+- Flat timing (each of the six sessions by its own target, one at a time;
+  ``excerpts/top-route7-flat.txt``): FAIL in every session. Setup −37.3 ps
+  at SS (func), input paths from ``jet_valid`` whose port budget the flat
+  session counts from the mean clock arrival over all registers; hold
+  +2.9 ps at SS and −4.5 ps at FF (func, from ``u_tile_13``'s
+  ``res_data`` flops to ``u_head.u_pool.tile_byte[108]`` to ``[110]``,
+  which the tile's views put at +2.82 ps), shift hold −19.8 ps at FF (from
+  the ``jet_data`` ports and from ``scan_in[0]`` into tile 0); slew 190
+  pins over the limit at SS, 186 of them the first cells behind tile input
+  pins (worst ``u_tile_15/clone5667/A``, 700.3 ps), and 4 repeaters on tiles'
+  ``scan_out`` nets; skew across all tile registers 143.6 ps with OCV at
+  SS (51.0 ps without). Against top-route-6: setup −44.1 to −37.3 ps, func
+  hold at SS −8.9 to +2.9 ps, shift hold at FF −21.3 to −19.8 ps, skew
+  143.9 to 143.6 ps.
+- Power on the three workloads (``make power-workloads``) was started
+  twice beside the sign-off run and stopped both times, by a watch of this
+  session's own, when the machine's free memory fell under 4 GB; it has
+  not run on top-route-7. Its figures in the README are top-route-6's.

@@ -19,12 +19,13 @@ logic, which keeps no unit name). The north band is 68 µm tall, so that the
 buses pass under the SRAMs, and the half copies of the broadcast word (purple
 blocks over tiles 3 to 4 and 11 to 12) stand at the middle of each half.
 
-![top-route-6 final layout](runs/first-pass/tag_top_route6_final.png)
+![top-route-7 final layout](runs/first-pass/tag_top_route7_final.png)
 
-The top's final layout of run top-route-6 (flow of commits 4f76eef and
-915399d on top-route-3's routed layout), drawn by cell class
-(`runs/first-pass/tag_top_route6_final.legend`: buffers blue, flops green,
-clock gates red, logic orange; fill left out). Earlier runs' pictures are
+The top's final layout of run top-route-7 (RTL of commit 805629b; flow of
+commit eb44b64 to its timing ECO, then of commits 914361a and 941e354),
+drawn by cell class (`runs/first-pass/tag_top_route7_final.legend`:
+buffers blue, flops green, clock gates red, logic orange; fill left out).
+Earlier runs' pictures are `runs/first-pass/tag_top_route6_final.png`,
 `runs/first-pass/tag_top_route5_final.png` and
 `runs/first-pass/tag_top_route3_final.png`.
 
@@ -36,48 +37,39 @@ d41c81f after every stage was rebuilt from an empty build folder on a new
 machine (26 checks passed, 8 not applicable, the same figures: setup
 +16.4 ps, hold +3.8 ps; `runs/excerpts/tile-signoff-pass.txt`).
 
-The top is not signed off. The machine was replaced between sessions, and
-every database went with the build folder; the committed flow then rebuilt
-both levels from an empty build folder as top-route-7, the first full
-run with the electrical ECO stage in the flow (records in
-`runs/top-route.rst`; its layout after the timing ECO, the last it
-finished, is `runs/first-pass/tag_top_route7_eco.png`, drawn by cell class
-as for top-route-6). The tile came out as tile-route-4 to the
-figure and is signed off again. The top's timing ECO, on the extraction of
-its own route, read setup −0.9 ps and hold +3.8 ps (SS and FF together);
-the electrical ECO after it (5 buffers, 20 crossing nets at twice the
-width and spacing) was still in its detailed route when the work landed,
-stuck at 46 violations after eleven iterations, so top-route-7 has no
-final layout yet.
-No sign-off run of top-route-7 has been made, and the project's own checks
-have not run on it; `make signoff` now builds top-route-7, not
-top-route-6, whose figures below stand as measured on its own databases.
+The top is signed off: the whole `signoff run signoff/tag_top.toml` on the
+final layout of top-route-7, started at commit 445b5a3, ended in SIGNOFF
+PASS (29 checks passed, 5 not applicable; setup +5.2 ps, hold +2.8 ps,
+electrical 13 of 13 items; `runs/excerpts/top-route7-signoff.txt`).
+top-route-7 rebuilt both levels from an empty build folder after the
+machine was replaced (flow of commit eb44b64 up to the top's timing ECO);
+its electrical ECO and a last timing ECO of threshold-voltage swaps were
+then redone with the flow of commits 914361a and 941e354 on the same
+databases (records in `runs/top-route.rst`). The electrical ECO gives the
+20 nets that cross the tile row twice the spacing: at twice the width as
+well, its route had not converged (the kit's M2 to M5 take rectangles
+only, and no width between one and five times the minimum).
 
-Until then the run of record was top-route-6 (RTL of commit
-805629b; top-route-3's tree, global and detailed route, with the repair on
-the routed layout of commit 4f76eef and the timing ECO of commit 915399d;
-records in `runs/top-route.rst`). Its `signoff run signoff/tag_top.toml -j
-6 --record`, started at 29ffd5b, was killed by the machine's out-of-memory
-handler after 26 checks, while the flat timing and power runs of this
-session ran beside it (`runs/excerpts/top-route6-signoff.txt`): slack now
-passes at every corner and mode (42 of 42 items), and so do lock, size,
-structure, design, equiv, bench, coverage, crossings, lvs, gatesim, rtl,
-parasitics, corners, mutants, exceptions, clocks, constrained, sdc,
-placement, power and grid; electrical stays open on 24 slew pins at SS (25
-at TT, 30 at FF, worst 383.6 ps). The checks that had not ended were run
-again on the same layout with `--only`: ir (1.16%), macros, routing, drc
-and levels pass, and goals cannot be judged there, since such a run
-measures no bench figures. So no whole run of top-route-6 has ended, and
-the last whole run, on top-route-5, ended in SIGNOFF OPEN. The project's own
-checks on top-route-6's final netlists: the scan proof, the four-state run,
-the scan shift of all 11 chains (three runs, 0 mismatches) and the shares
-pass; flat timing misses by −44.1 ps setup (func, SS, input
-paths whose port budget the flat session counts from the mean over all
-registers, the tiles' included) and −21.3 ps hold (shift, FF, from the scan
-inputs into the tiles), and the skew across all tile registers is 143.9 ps
-with OCV at SS (116.2 ps at TT, 113.9 ps at FF) against 100 ps, 50.9 ps
-without OCV. Power on the three workloads passes on top-route-6's final
-netlists (idle 4.1%, partial 44.2% of 188.1 mW).
+The project's own checks on top-route-7's final netlists: the scan shift
+of all 11 chains (three runs, 0 mismatches), the scan proof and the
+four-state runs of both levels, and the shares pass. Flat timing fails in
+all six sessions (`runs/excerpts/top-route7-flat.txt`): setup −37.3 ps
+(func, SS, input paths whose port budget the flat session counts from the
+mean over all registers, the tiles' included), hold −4.5 ps (func, FF,
+from tile 13 to the head's pool registers, which the tile's views time at
++2.82 ps) and −19.8 ps (shift, FF, from the `jet_data` and scan inputs);
+slew over the limit at 190 pins at SS, 186 of them the first cells behind
+tile input pins on the broadcast nets, which sign-off's electrical check
+does not judge, since it times each tile as a black box; and the skew
+across all tile registers is 143.6 ps with OCV at SS (51.0 ps without)
+against 100 ps. Power on the three workloads has not run on top-route-7:
+started twice beside the sign-off run, it was stopped both times when free
+memory fell under 4 GB; its figures below are top-route-6's.
+
+`make signoff` has not yet been run whole from a clean checkout: its
+parts have each run (the build of both levels from an empty build folder
+to the top's timing ECO, the later stages, both whole sign-off runs and
+every own check but power on top-route-7), in two sessions.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
@@ -90,49 +82,50 @@ flow that run read.
 | coverage | 90% of lines and branches | 100% and 100% on both levels | coverage at ed870a3 | met, in CI |
 | mutants, tile | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | sign-off of tile-route-4, ed870a3 | met |
 | mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | mutants run at 4c08c16 | met |
-| gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: sign-off run on top-route-6, started at 29ffd5b | met on both routed netlists |
+| gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: sign-off run on top-route-7, started at 445b5a3 | met on both routed netlists |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
-| core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; the flow's sessions read setup +5.3 ps at SS, hold +7.1 ps at SS and +2.7 ps at FF); flat: setup −44.1 ps (func, SS), hold −21.3 ps (shift, FF) (`make flat-timing-*` sessions at 0a8bf41) | top-route-6, RTL 805629b (flow 4f76eef, 915399d); top-route-7 (the rebuild, flow of eb44b64): setup −0.9 ps, hold +3.8 ps on the extraction of its timing ECO's route, in the electrical ECO's session, not yet timed by sign-off | met in sign-off's timing on top-route-6; open on top-route-7 (−0.9 ps); flat timing open |
-| slew, top | at most 320 ps at every pin | 24 pins over at SS, 25 at TT, 30 at FF (worst 383.6 ps at SS); tile input pins, which sign-off does not judge: 264 over 300 ps (flow session); top-route-7, with the electrical ECO, not yet judged | sign-off run on top-route-6, started at 29ffd5b | open |
-| clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | clocks passes (16 of 16 items); the SRAMs' clock pins 21.7 and 22.9 ps at TT | sign-off run on top-route-6, started at 29ffd5b; SRAM pins by the flow's session on its final layout | met |
-| layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | top-route-6: lvs and parasitics in the sign-off run started at 29ffd5b, routing and drc in the `--only` run started at 0a8bf41 | met |
-| scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-6, 0a8bf41 | met |
+| core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; setup +5.2 ps, hold +2.8 ps); flat: setup −37.3 ps (func, SS), hold −4.5 ps (func, FF) and −19.8 ps (shift, FF) | sign-off run on top-route-7, started at 445b5a3; flat: `make flat-timing-*` sessions on top-route-7 at 445b5a3 | met in sign-off; flat timing open |
+| slew, top | at most 320 ps at every pin | 0 pins over in both modes at SS, TT and FF (worst 301.3 ps at SS); the first cells behind tile input pins, which sign-off does not judge: 186 over at SS in flat timing (worst 700.3 ps), and 4 repeaters on tiles' scan_out nets | sign-off run on top-route-7, started at 445b5a3; flat timing sessions on top-route-7 | met in sign-off; tile input pins open |
+| clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | clocks passes (16 of 16 items; worst register clock pin 45.3 ps at TT, port registers within 37.1 ps of core_clk's mean) | sign-off run on top-route-7, started at 445b5a3 | met |
+| layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | sign-off run on top-route-7, started at 445b5a3 | met |
+| scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-7, 445b5a3 | met |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4, 82a7def | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2, 805629b; the same netlist in top-route-3 | plan corrected |
-| tile utilization | 58% | 57.3% routed (3,453.7 of 6,031.7 µm²) | tile-route-4, 82a7def | met within 3 points |
-| channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-6, 29ffd5b | met |
-| SLVT share | at most 28% of cells | 1.89% of 485,237 cells (tile 1.66%, top 3.57%) | `make shares` on top-route-6 and tile-route-4, 29ffd5b | met |
-| skew across tile registers | at most 100 ps | 143.9 ps with OCV at SS, 113.9 ps at FF; 50.9 ps without OCV | `make flat-timing-*` sessions on top-route-6, 0a8bf41 | open |
-| static IR drop | 1% tile, 2% top | tile passes; top 1.16% (8.1 mV, VSS; VDD 1.09%) | sign-off of tile-route-4 (90c37b3); ir of top-route-6, `--only` run after the whole run was killed, started at 0a8bf41 | met |
+| tile utilization | 58% | 57.9% (3,491.1 of 6,031.7 µm²) | `make shares` on top-route-7's tile (as tile-route-4), 445b5a3 | met within 3 points |
+| channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-7, 445b5a3 | met |
+| SLVT share | at most 28% of cells | 1.88% of 485,407 cells (tile 1.66%, top 3.52%) | `make shares` on top-route-7, 445b5a3 | met |
+| skew across tile registers | at most 100 ps | 143.6 ps with OCV at SS, 122.2 ps at TT, 119.3 ps at FF; 51.0 ps without OCV | `make flat-timing-*` sessions on top-route-7, 445b5a3 | open |
+| static IR drop | 1% tile, 2% top | tile passes; top 1.16% (8.1 mV, VSS; VDD 1.08%) | sign-off of tile-route-4 (90c37b3); sign-off run on top-route-7, started at 445b5a3 | met |
 | tile power | | 9.49 mW on the workload's stream | sign-off of tile-route-4, 90c37b3 | measured |
-| idle and partial power | at most 15% and 55% of full load | idle 4.1%, partial 44.2% of 188.1 mW (standard cells, SRAMs apart) | `make power-workloads` on the final netlists and SPEF of top-route-6 and tile-route-4, started at 915399d | met |
-| gated flops | at least 90% | 98.24% (31,461 of 32,026) | `make shares` on top-route-6 and tile-route-4, 29ffd5b | met |
+| idle and partial power | at most 15% and 55% of full load | idle 4.1%, partial 44.2% of 188.1 mW (standard cells, SRAMs apart) | `make power-workloads` on the final netlists and SPEF of top-route-6 and tile-route-4, started at 915399d; not run on top-route-7 | met on top-route-6 |
+| gated flops | at least 90% | 98.24% (31,461 of 32,026) | `make shares` on top-route-7, 445b5a3 | met |
 
 The locked limits give planned sizes of 48,000 cells for the tile and 34,000
 for the top, twice the 24,000 and 17,000 of the requirements; the size check
 is run against the locked figures as they stand.
 
-Open work, in order: a whole sign-off run of top-route-7 with nothing
-beside it, and the project's own checks on its final netlists; the slew
-misses, most on nets that cross the tile row between the south and the
-north band through the 6.48 µm channels on M3, which the electrical ECO
-now routes at twice the width and spacing (its effect on top-route-7 is
-not yet measured by sign-off); slew at the tiles' input pins, which
-sign-off does not judge (264 pins over 300 ps on top-route-6, on broadcast
-nets that the router put in part on M2; a repeater per tile fed by a trunk
-on the upper layers, laid before global route, comes next); the skew
-across tile registers, for which the trunk's unshared delay below its root
-must fall (the route of top-route-4's trunk at twice the width and spacing
-did not converge); the flat timing misses, which are port paths whose
-budget flat timing counts from the mean over all registers, and hold from
-the scan inputs into the tiles' first scan flops (about 21 ps at FF, where
-the tile's views show none: a hold margin at the tile pins of some 25 ps
-is the next step). The repair on the routed layout still loses about 100
-ps of setup after its route in each round, because long nets extract at
-up to twice their Steiner estimate; the timing ECO on the extraction
-closes setup and hold in its place. The electrical ECO stage repeats
-blocks of the timing ECO's apply and route stages, and logs one line for
-each pin that it leaves, some 900 lines a run.
+Open work, in order: slew at the tiles' input pins, which sign-off does
+not judge (186 cells behind them over 320 ps at SS in flat timing of
+top-route-7, on broadcast nets from BUFx24 drivers in the north band to
+four tiles each; a repeater per tile fed by a trunk on the upper layers,
+laid before global route, comes next); the skew across tile registers,
+for which the trunk's unshared delay below its root must fall; the flat
+timing misses, which are port paths whose budget flat timing counts from
+the mean over all registers, hold from tile 13 into the head's pool
+registers at FF (−4.5 ps flat, +2.8 ps on the tile's views) and hold from
+the `jet_data` and scan inputs in shift mode (about 20 ps at FF: a hold
+margin at the tile pins and the input registers of some 25 ps is the next
+step); power on the three workloads on top-route-7's netlists, which needs
+the machine to itself or nearly; and a whole `make signoff` from a clean
+checkout (some 5 hours of flow at 8 threads, then both sign-off runs and
+the own checks). The repair on the routed layout still loses about 100 ps
+of setup after its route in each round, because long nets extract at up
+to twice their Steiner estimate; the timing ECO on the extraction closes
+setup and hold in its place, and each route of the whole layout after it
+moves hold by some 9 ps (top-route-7: +3.8 to −5.2 ps), which the last
+ECO's swaps mend. The electrical ECO stage repeats blocks of the timing
+ECO's apply and route stages, and logs one line for each pin that it
+leaves, some 900 lines a run.
 
 Known weaknesses of the top's bench, found by reasoning and not yet
 mended: the first-response check after a core reset has three edges of
@@ -140,8 +133,9 @@ margin and rests on a handshake taking at least six ring cycles; the
 rounding set R covers requantization shift 1 only; and at a mid-run reset
 the ring node's input is held at 0, so a reset that acts one edge late is
 caught only by the random-start check at time 0. Three top mutants survive
-(27 of 30 caught); the run's notes on them are in
-runs/excerpts/top-route6-signoff.txt. Reading them against the
+(27 of 30 caught); the runs' notes on them are in
+runs/excerpts/top-route6-signoff.txt and, the same three,
+runs/excerpts/top-route7-signoff.txt. Reading them against the
 specification, two change nothing that it defines (an extra load of the
 head's factor register that is overwritten before any read, and one
 shadow byte loaded half a ring cycle early while nothing reads it). The
@@ -212,6 +206,10 @@ extraction, repair (timing only) and route (`route_eco2_extracted.spef`,
 `route_eco2_repair.odb`, `route_eco2.odb`).
 Where the level's configuration names `ECO_SLEW_BUFFER` (the top), the
 electrical ECO (`flow/eco_slew.tcl`, `eco_slew.odb`) follows the timing
-ECO and feeds the final stage: buffers for loads over the slew target, and
-twice the width and spacing for nets that cross the tile row, then the
-route of the whole layout on its guides.
+ECO: buffers for loads over the slew target, and twice the spacing for
+nets that cross the tile row, then the route of the whole layout on its
+guides. A last timing ECO on its extraction (`flow/eco.tcl` with
+`FLOW_ECO_SIZES=0`, `eco_last_swaps.txt`, `eco_last.odb`) changes
+threshold voltages only, of logic and, for a hold miss that the logic
+cannot mend, of the endpoint's flop, and needs no route; it feeds the
+final stage.
