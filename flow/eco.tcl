@@ -432,17 +432,27 @@ if {[info exists ::env(ECO_HOLD_TARGET)]} {
       if {$endpoint eq ""} {
         continue
       }
+      # Candidates are the path's logic, then the endpoint's own flop,
+      # whose slower flavours have shorter hold times: on top-route-7's
+      # electrical ECO layout the path from u_tile_13/res_data[12] to
+      # u_head.u_pool.tile_byte[108] read -1.96 ps at FF with its two gates
+      # at the slowest flavour, and +2.82 ps with the flop at R instead of
+      # L. Cells are taken as objects, since a flop's name holds brackets.
       set cells {}
       foreach worst [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] {
         foreach pin [[$worst path] pins] {
           set iterm [sta::sta_to_db_pin $pin]
           if {$iterm ne "NULL" && $iterm ne "" && [$iterm isOutputSignal] && [resizable [$iterm getInst]]} {
-            lappend cells [[$iterm getInst] getName]
+            lappend cells [list [get_cells -of_objects $pin] [$iterm getInst]]
           }
         }
       }
-      foreach cell $cells {
-        set inst [$block findInst $cell]
+      set iterm [sta::sta_to_db_pin $endpoint]
+      if {$iterm ne "NULL" && $iterm ne "" && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend cells [list [get_cells -of_objects $endpoint] [$iterm getInst]]
+      }
+      foreach candidate $cells {
+        lassign $candidate cell inst
         set from [[$inst getMaster] getName]
         set to [slower $from]
         if {$to eq "" || [get_property $endpoint slack_min] >= $::env(ECO_HOLD_TARGET)} {
@@ -451,44 +461,17 @@ if {[info exists ::env(ECO_HOLD_TARGET)]} {
         set start [get_property $endpoint slack_min]
         set worst [worst_ps]
         set total [tns_ps]
-        replace_cell [get_cells $cell] [lindex [get_lib_cells */$to] 0]
+        replace_cell $cell [lindex [get_lib_cells */$to] 0]
         if {[get_property $endpoint slack_min] > $start + 0.3 && [worst_ps] >= $worst - 0.05 && [tns_ps] >= $total - 0.05} {
-          if {![dict exists $before $cell]} {
-            dict set before $cell $from
+          if {![dict exists $before [$inst getName]]} {
+            dict set before [$inst getName] $from
           }
           incr count
-        } else {
-          replace_cell [get_cells $cell] [lindex [get_lib_cells */$from] 0]
-        }
-      }
-      # Where the logic leaves the endpoint short, its own flop goes to a
-      # slower flavour on the same terms: the hold time of the kit's slower
-      # flops is shorter. On top-route-7's electrical ECO layout the path
-      # from u_tile_13/res_data[12] to u_head.u_pool.tile_byte[108] read
-      # -1.96 ps at FF with its two gates at the slowest flavour, and
-      # +2.82 ps with the flop at R instead of L.
-      if {[get_property $endpoint slack_min] < $::env(ECO_HOLD_TARGET)} {
-        set flop [get_cells -quiet -of_objects $endpoint]
-        set iterm [sta::sta_to_db_pin $endpoint]
-        if {$flop ne "" && $iterm ne "NULL" && $iterm ne "" && [[[$iterm getInst] getMaster] isSequential]} {
-          set name [[$iterm getInst] getName]
-          set from [[[$iterm getInst] getMaster] getName]
-          set to [slower $from]
-          if {$to ne ""} {
-            set start [get_property $endpoint slack_min]
-            set worst [worst_ps]
-            set total [tns_ps]
-            replace_cell $flop [lindex [get_lib_cells */$to] 0]
-            if {[get_property $endpoint slack_min] > $start + 0.3 && [worst_ps] >= $worst - 0.05 && [tns_ps] >= $total - 0.05} {
-              if {![dict exists $before $name]} {
-                dict set before $name $from
-              }
-              incr count
-              puts "eco hold: $name $from to $to, [format %.2f $start] to [format %.2f [get_property $endpoint slack_min]] ps"
-            } else {
-              replace_cell $flop [lindex [get_lib_cells */$from] 0]
-            }
+          if {[[$inst getMaster] isSequential]} {
+            puts "eco hold: [$inst getName] $from to $to, [format %.2f $start] to [format %.2f [get_property $endpoint slack_min]] ps"
           }
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$from] 0]
         }
       }
     }
