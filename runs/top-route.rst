@@ -726,7 +726,9 @@ only, and the run went on from ``eco.odb`` at 8 threads:
   that the new code reaches.
 - ``flow/eco.tcl`` (941e354): a hold miss that the logic's flavours cannot
   mend takes a slower flavour of its own flop, on the same terms as the
-  logic's swaps.
+  logic's swaps. Commit dc6a4d7 later folded that block into the logic's
+  swap loop; run again on this run's electrical ECO layout, it wrote the
+  same six swaps.
 
 Tried first, on ``eco.odb`` in a scratch session: the swaps-only pass took
 setup from −0.9 to +7.8 ps, hold +3.8 ps (SS and FF together), with 25
