@@ -84,10 +84,15 @@ timing (`runs/excerpts/top-route9-flat.txt`): func hold now passes at SS,
 TT and FF (+2.4, +3.6 and +3.8 ps), func setup −39.0 ps at SS on the
 `jet_valid` port paths as before, slew 4 pins over the limit, none inside
 the tiles (the repeaters on tiles' `scan_out` nets, worst 482.5 ps at SS),
-shift hold −13.4, −18.3 and −21.6 ps at SS, TT and FF, from `scan_in[0]` into tile 0 and from the `jet_data` ports; skew across the tile registers 159.0 ps with OCV at SS, 111.4 ps at TT
-and 100.6 ps at FF. The scan shift of the top, started beside the sign-off run, had not ended after 72 minutes and was stopped before the work landed; it passed on top-route-7. Power on the three workloads has not run on
-top-route-9: its figures below are top-route-7's, whose netlists differ
-by the 3,910 buffers and the last ECO's flavour swaps.
+shift hold −13.4, −18.3 and −21.6 ps at SS, TT and FF, from `scan_in[0]`
+into tile 0 and from the `jet_data` ports; skew across the tile registers
+159.0 ps with OCV at SS, 111.4 ps at TT and 100.6 ps at FF. The scan shift
+of the top (`make scan-shift-top`, started at f467c8b) passes: all 11
+chains in three runs, 0 mismatches (`runs/excerpts/top-route9-scan-shift.txt`).
+Power on the three workloads (`make -j3 power-workloads`, started at
+f467c8b) passes: idle 4.1% (7.745 mW) and partial 44.3% (84.062 mW) of
+189.835 mW at full load, standard cells, the SRAMs' 5.64 mW apart
+(`runs/excerpts/top-route9-power.txt`).
 
 The project's own checks on top-route-7's final netlists: the scan shift
 of all 11 chains (three runs, 0 mismatches), the scan proof and the
@@ -102,7 +107,7 @@ tile input pins on the broadcast nets, which sign-off's electrical check
 does not judge, since it times each tile as a black box; and the skew
 across all tile registers is 143.6 ps with OCV at SS (51.0 ps without)
 against 100 ps. Power on the three workloads (`make -j3 power-workloads`,
-started at 0166d84) passes on top-route-7's final netlists and SPEF: idle
+started at 0166d84) passed on top-route-7's final netlists and SPEF too: idle
 4.1% and partial 44.2% of 188.1 mW at full load (standard cells; the SRAMs'
 5.64 mW apart; `runs/excerpts/top-route7-power.txt`).
 
@@ -130,7 +135,7 @@ flow that run read.
 | slew, top | at most 320 ps at every pin | 0 pins over in both modes at SS, TT and FF (worst 309.0 ps at SS); in flat timing, 0 cells behind the tile input pins over (top-route-7: 186 at SS, worst 700.3 ps), and 4 repeaters on tiles' `scan_out` nets over (worst 482.5 ps at SS) | sign-off run and flat timing sessions on top-route-9, fab9aa3 | met in sign-off; the 4 `scan_out` repeaters open in flat timing |
 | clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | clocks passes (16 of 16 items) | sign-off run on top-route-9, started at fab9aa3 (top-route-7: worst register clock pin 45.3 ps at TT, port registers within 37.1 ps of core_clk's mean) | met |
 | layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | sign-off run on top-route-9, started at fab9aa3 | met |
-| scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-7, 445b5a3; not finished on top-route-9 | met on top-route-7 |
+| scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-9, started at f467c8b (and on top-route-7, 445b5a3) | met |
 | tile cells | 24,000 planned | 25,989 synthesized | tile-route-4, 82a7def | within 8% |
 | top cells | 17,000 planned, corrected to 45,000 | 45,644 synthesized | top-cts-2, 805629b; the same netlist in top-route-3 | plan corrected |
 | tile utilization | 58% | 57.9% (3,491.1 of 6,031.7 µm²) | `make shares` on top-route-7's tile (as tile-route-4), 445b5a3 | met within 3 points |
@@ -139,15 +144,16 @@ flow that run read.
 | skew across tile registers | at most 100 ps | 159.0 ps with OCV at SS, 111.4 ps at TT, 100.6 ps at FF (top-route-7: 143.6, 122.2 and 119.3 ps) | `make flat-timing-*` sessions on top-route-9, fab9aa3 | open |
 | static IR drop | 1% tile, 2% top | tile passes; top passes (top-route-7: 1.16%, 8.1 mV, VSS; VDD 1.08%) | sign-off of tile-route-4 (90c37b3); sign-off run on top-route-9, started at fab9aa3 | met |
 | tile power | | 9.49 mW on the workload's stream | sign-off of tile-route-4, 90c37b3 | measured |
-| idle and partial power | at most 15% and 55% of full load | idle 4.1% (7.69 mW), partial 44.2% (83.13 mW) of 188.05 mW (standard cells, SRAMs' 5.64 mW apart) | `make -j3 power-workloads` on the final netlists and SPEF of top-route-7 (its tile as tile-route-4), started at 0166d84; not run on top-route-9 | met on top-route-7 |
+| idle and partial power | at most 15% and 55% of full load | idle 4.1% (7.745 mW), partial 44.3% (84.062 mW) of 189.835 mW (standard cells, SRAMs' 5.64 mW apart) | `make -j3 power-workloads` on the final netlists and SPEF of top-route-9 (its tile as tile-route-4), started at f467c8b | met |
 | gated flops | at least 90% | 98.24% (31,461 of 32,026) | `make shares` on top-route-9, fab9aa3 | met |
 
 The locked limits give planned sizes of 48,000 cells for the tile and 34,000
 for the top, twice the 24,000 and 17,000 of the requirements; the size check
 is run against the locked figures as they stand.
 
-Open work, in order: scan shift and power on top-route-9's netlists; the skew across tile registers,
-for which the trunk's unshared delay below its root must fall; the flat
+Open work, in order: the skew across tile registers, for which the
+trunk's unshared delay below its root must fall by some 250 ps and the
+tiles come within some 10 ps of each other (`signoff/pending`); the flat
 timing misses, which are port paths whose budget flat timing counts from
 the mean over all registers, and hold from the `jet_data` and scan
 inputs in shift mode (top-route-9: −21.6 ps at FF from `scan_in[0]` into
