@@ -86,7 +86,11 @@ if {$first_round && [file exists $offset]} {
 if {[info exists ::env(ECO_DESIGN_ARGS)]} {
   repair_design {*}$::env(ECO_DESIGN_ARGS)
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# ECO_SETUP_REPAIR_ARGS, from the environment, adds to the setup repair:
+# on top-route-10's layout, routed with -resistance_aware, the first
+# repair stopped with GRT-0703 (no routing segment at a pin position)
+# at its first move, whether its incremental routes took the flag or not.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}[env_list ECO_SETUP_REPAIR_ARGS]
 set hold_margin [expr {$first_round && [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin {*}[env_list HOLD_REPAIR_ARGS]
 

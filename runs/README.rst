@@ -43,6 +43,8 @@ top-route-6   top   805629b routed    +5.3     0         +7.1 (8)  0        0   
 top-route-7   top   805629b routed    +5.2     0         +11.0 (9) 0        0                  top-route.rst
 top-route-8   top   805629b routed    +9.0     0         +3.8 (10) 0        0                  top-route.rst
 top-route-9   top   805629b routed    +9.9     0         +16.6(11) 0        0                  top-route.rst
+top-gr-study  top   805629b GR        (12)                         0        not run            top-route.rst
+top-route-10  top   805629b routed    −106.0   not read  −39.0(13) 0        0                  top-route.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -133,6 +135,18 @@ run again from top-route-7's timing ECO layout. Its setup and SS hold are
 the final stage's report; hold at FF read +5.10 ps in the flow's own
 session on the final layout. Its whole sign-off run (started at fab9aa3)
 ended in SIGNOFF PASS (excerpts/top-route9-signoff.txt, top-route.rst).
+
+(12) top-gr-study is a set of global routes of top-route-7's CTS
+database in sessions of their own (stock, trunk buffers moved up the
+band, clock on M8, ``-resistance_aware``), read for the clock arrival at
+the tile gates and the slack before repair; its figures are in
+top-route.rst, under the trunk routing studies.
+
+(13) top-route-10 is top-route-7's CTS database routed by the flow of
+commit ea4a74f with ``ROUTE_GRT_FLAGS=-resistance_aware``. Its row is
+the first detailed route's extraction read in one SS session (setup and
+hold at SS, before the route ECO); the later stages had not run when this
+row was written (top-route.rst).
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from
