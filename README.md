@@ -118,6 +118,25 @@ every own check on top-route-7), in three sessions. top-route-9's
 electrical and last timing ECOs ran from top-route-7's timing ECO layout,
 not from a clean checkout.
 
+The skew across the tile registers (159.0 ps with OCV at SS on
+top-route-9, against 100 ps) is taken on next. Most of it is the clock
+path below the trunk's root: the routed trunk nets run 1.3 to 3.9 times
+their straight length, climbing up the north band around the nets to the
+tile pins. In global routes of top-route-7's CTS database
+(`runs/top-route.rst`, trunk routing studies), the router's
+`-resistance_aware` flag put the tile gates 313 to 341 ps below the root
+at SS on the global-route estimate, against 414 to 559 ps with the stock
+router, with setup and hold far nearer closure before repair. The flow
+passes it with `ROUTE_GRT_FLAGS` (unset by default, so that the flow at
+HEAD still builds top-route-9), and top-route-10 runs the top from that
+CTS database with it: on its first detailed route's extraction the tile
+gates stand 368 to 409 ps below the root at SS (top-route-7: 471 to 577
+ps), within 41.1 ps of each other (106.9 ps), and their skew with OCV is
+80.6 ps (157.2 ps). Its route ECO needed the setup repair without buffer
+removal (`ECO_SETUP_REPAIR_ARGS=-skip_buffer_removal`), which stopped
+with GRT-0703 otherwise. top-route-10 was in its route ECO when this work
+landed; it is not signed off, and top-route-9 stays the layout of record.
+
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
 
@@ -153,7 +172,9 @@ is run against the locked figures as they stand.
 
 Open work, in order: the skew across tile registers, for which the
 trunk's unshared delay below its root must fall by some 250 ps and the
-tiles come within some 10 ps of each other (`signoff/pending`); the flat
+tiles come within some 10 ps of each other (`signoff/pending`), and
+top-route-10's later stages, sign-off and own checks, which may bring it
+there; the flat
 timing misses, which are port paths whose budget flat timing counts from
 the mean over all registers, and hold from the `jet_data` and scan
 inputs in shift mode (top-route-9: −21.6 ps at FF from `scan_in[0]` into
