@@ -111,12 +111,26 @@ started at 0166d84) passed on top-route-7's final netlists and SPEF too: idle
 4.1% and partial 44.2% of 188.1 mW at full load (standard cells; the SRAMs'
 5.64 mW apart; `runs/excerpts/top-route7-power.txt`).
 
-`make signoff` has not yet been run whole from a clean checkout: its
-parts have each run (the build of both levels from an empty build folder
-to the top's timing ECO, the later stages, both whole sign-off runs and
-every own check on top-route-7), in three sessions. top-route-9's
-electrical and last timing ECOs ran from top-route-7's timing ECO layout,
-not from a clean checkout.
+`make signoff` was started whole in a fresh clone of commit f467c8b with
+an empty build folder, at 20:46 UTC on 2026-12-27, beside other runs. It
+built both levels to GDS by 01:00 UTC (4 hours 14 minutes at 8 threads);
+the tile's netlist, DEF, LEF and SS Liberty came out byte for byte those
+of tile-route-4, and the top's synthesis (source paths apart) and global
+route those of top-route-7, while the top's first detailed route
+differed a little from top-route-7's (883,882 µm of wire and 656,373
+vias, as top-route-3's, against 883,833 µm and 655,912), so the clean top
+is a layout of its own. The tile's whole sign-off in it ended in SIGNOFF
+PASS (26 passed, 15.5 minutes). The top's failed electrical: 2 pins over
+the 320 ps slew limit in both modes at SS, TT and FF, worst
+`u_broadcast.u_gap_gate.u_icg/SE` at 331.9 ps at SS and `wire26344/A` at
+327.5 ps, where top-route-9 read 309.0 ps at worst; slack (42 of 42),
+corners, lvs, parasitics, power, grid and the bench checks passed, and
+its drc, routing, ir and clocks checks were still running when this work
+landed (`signoff/pending`, `rebuild_electrical`). The project's own
+checks had not started, so `make signoff` has not yet run to its end,
+and as the top's sign-off fails, it would fail. The electrical ECO aims
+at 300 ps (`ECO_SLEW_TARGET`), which left 11 ps on top-route-9 and not
+enough on this route.
 
 The skew across the tile registers (159.0 ps with OCV at SS on
 top-route-9, against 100 ps) is taken on next. Most of it is the clock
@@ -134,8 +148,11 @@ gates stand 368 to 409 ps below the root at SS (top-route-7: 471 to 577
 ps), within 41.1 ps of each other (106.9 ps), and their skew with OCV is
 80.6 ps (157.2 ps). Its route ECO needed the setup repair without buffer
 removal (`ECO_SETUP_REPAIR_ARGS=-skip_buffer_removal`), which stopped
-with GRT-0703 otherwise. top-route-10 was in its route ECO when this work
-landed; it is not signed off, and top-route-9 stays the layout of record.
+with GRT-0703 otherwise. On the first route ECO's extraction its
+second repair read setup −63.4 ps and hold −41.8 ps (top-route-7:
+−101.6 and −46.4 ps). top-route-10 was in its second route ECO's detailed
+route when this work landed; it is not signed off, and top-route-9 stays
+the layout of record.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
@@ -186,8 +203,8 @@ SS) and top-route-9, needs that margin too; the four repeaters on tiles'
 `scan_out` nets, over the slew limit in flat timing only (482.5 ps at
 SS), which a buffer at the tile's pin would mend; and a whole `make
 signoff` from a clean
-checkout (some 5 hours of flow at 8 threads, then both sign-off runs and
-the own checks). The repair on the routed layout still loses about 100 ps
+checkout, whose first try (above) built both levels in 4 hours 14
+minutes and failed the top's electrical check. The repair on the routed layout still loses about 100 ps
 of setup after its route in each round, because long nets extract at up
 to twice their Steiner estimate; the timing ECO on the extraction closes
 setup and hold in its place, and each route of the whole layout after it
