@@ -124,9 +124,9 @@ PASS (26 passed, 15.5 minutes). The top's failed electrical: 2 pins over
 the 320 ps slew limit in both modes at SS, TT and FF, worst
 `u_broadcast.u_gap_gate.u_icg/SE` at 331.9 ps at SS and `wire26344/A` at
 327.5 ps, where top-route-9 read 309.0 ps at worst; slack (42 of 42),
-corners, lvs, parasitics, power, grid and the bench checks passed, and
-its drc, routing, ir and clocks checks were still running when this work
-landed (`signoff/pending`, `rebuild_electrical`). The project's own
+corners, lvs, parasitics, power, grid, ir, clocks, sdc and the bench
+checks passed, and its drc and routing checks were still running when
+this work landed (`signoff/pending`, `rebuild_electrical`). The project's own
 checks had not started, so `make signoff` has not yet run to its end,
 and as the top's sign-off fails, it would fail. The electrical ECO aims
 at 300 ps (`ECO_SLEW_TARGET`), which left 11 ps on top-route-9 and not
