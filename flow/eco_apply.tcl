@@ -36,7 +36,7 @@ if {[dict size $resized]} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
   remove_fillers
-  global_route -start_incremental {*}[env_list ROUTE_GRT_FLAGS]
+  flow_global_route -start_incremental
 }
 
 # A new cell is made where the ECO put it, and takes over its loads.
@@ -75,7 +75,7 @@ if {[dict size $resized]} {
   }
   check_placement -verbose
 
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco_size.rpt {*}[env_list ROUTE_GRT_FLAGS]
+  flow_global_route -end_incremental -congestion_report_file $reports/congestion_eco_size.rpt
   source flow/check_guides.tcl
   check_guides
   set destroyed 0

@@ -207,7 +207,7 @@ foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 remove_fillers
-global_route -start_incremental {*}[env_list ROUTE_GRT_FLAGS]
+flow_global_route -start_incremental
 
 # one buffer a group, at the group's centre; for a tile pin, just outside
 # the tile's edge
@@ -343,7 +343,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_slew.rpt {*}[env_list ROUTE_GRT_FLAGS]
+flow_global_route -end_incremental -congestion_report_file $reports/congestion_eco_slew.rpt
 source flow/check_guides.tcl
 check_guides
 

@@ -18,13 +18,12 @@ if {[info exists ::env(ROUTE_NDR_AFTER)] && $::env(ROUTE_NDR_AFTER)} {
   }
 }
 
-# global route, with any flags that the environment gives for every
-# global route of the flow (ROUTE_GRT_FLAGS)
+# global route
 set reports [file dirname $::env(FLOW_OUT)]/reports
 foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route {*}[env_list ROUTE_GRT_FLAGS] \
+flow_global_route \
   -congestion_iterations 100 \
   -congestion_report_file $reports/congestion.rpt \
   -verbose
@@ -33,14 +32,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the routed estimate
-global_route -start_incremental {*}[env_list ROUTE_GRT_FLAGS]
+flow_global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 if {![info exists ::env(ROUTE_HOLD_REPAIR)] || $::env(ROUTE_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[env_list HOLD_REPAIR_ARGS]
 }
 detailed_placement {*}[env_list LEGALIZE_ARGS]
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt {*}[env_list ROUTE_GRT_FLAGS]
+flow_global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 foreach entry $ruled_nets {
   [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
 }

@@ -5,6 +5,13 @@ proc env_list {name} {
   return {}
 }
 
+# Every global route of the flow, incremental ones too, goes through here
+# with the flags that the environment gives (ROUTE_GRT_FLAGS): the router
+# sets flags such as -resistance_aware afresh on each call.
+proc flow_global_route {args} {
+  global_route {*}$args {*}[env_list ROUTE_GRT_FLAGS]
+}
+
 # one corner a session, the slow one unless FLOW_CORNER names another
 proc read_timing_views {} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl

@@ -48,7 +48,7 @@ remove_fillers
 foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -start_incremental {*}[env_list ROUTE_GRT_FLAGS]
+flow_global_route -start_incremental
 # Where a level sets CLOCK_LEAF_SLEW and PORT_BALANCE_CLOCKS
 # (clock_repair.tcl), clock leaves over the slew target get larger
 # drivers, early port registers are delayed, and the leaves still over
@@ -142,7 +142,7 @@ foreach inst [$block getInsts] {
 }
 puts "route eco: $added cells added, [dict size $changed] nets changed"
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}[env_list ROUTE_GRT_FLAGS]
+flow_global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 source flow/check_guides.tcl
 check_guides
 set destroyed 0

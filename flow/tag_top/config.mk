@@ -64,8 +64,8 @@ export PLACE_MAX_WIRE = 160
 export ROUTE_LAYERS = M2-M7
 export ROUTE_CLOCK_LAYERS = M4-M7
 # ROUTE_GRT_FLAGS, when set in the environment, is passed to every global
-# route of the flow, the incremental ones too (flow/global_route.tcl,
-# route_eco.tcl, eco_apply.tcl, eco_slew.tcl); unset, the router runs as
+# route of the flow, the incremental ones too (flow_global_route in
+# flow/load.tcl); unset, the router runs as
 # it did for top-route-9. top-route-10 is run with -resistance_aware, and
 # with ECO_SETUP_REPAIR_ARGS=-skip_buffer_removal for the route ECO's
 # setup repair (flow/route_eco.tcl), which stopped with GRT-0703 without it.
