@@ -126,7 +126,9 @@ the 320 ps slew limit in both modes at SS, TT and FF, worst
 327.5 ps, where top-route-9 read 309.0 ps at worst; slack (42 of 42),
 corners, lvs, parasitics, power, grid, ir, clocks, sdc and the bench
 checks passed, and its drc and routing checks were still running when
-this work landed (`signoff/pending`, `rebuild_electrical`). The project's own
+this work landed (`signoff/pending`, `rebuild_electrical`;
+`runs/excerpts/rebuild-f467c8b-signoff.txt`, picture
+`runs/first-pass/tag_top_rebuild_final.png`). The project's own
 checks had not started, so `make signoff` has not yet run to its end,
 and as the top's sign-off fails, it would fail. The electrical ECO aims
 at 300 ps (`ECO_SLEW_TARGET`), which left 11 ps on top-route-9 and not
@@ -168,7 +170,7 @@ flow that run read.
 | gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: sign-off run on top-route-9, started at fab9aa3 | met on both routed netlists |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
 | core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; setup +9.8 ps, hold +5.1 ps); flat: setup −39.0 ps (func, SS, `jet_valid` port paths), func hold +2.4 ps (SS) and +3.8 ps (FF), shift hold −21.6 ps (FF) | sign-off run on top-route-9, started at fab9aa3; flat: `make flat-timing-*` sessions on top-route-9 at fab9aa3 | met in sign-off; flat timing open |
-| slew, top | at most 320 ps at every pin | 0 pins over in both modes at SS, TT and FF (worst 309.0 ps at SS); in flat timing, 0 cells behind the tile input pins over (top-route-7: 186 at SS, worst 700.3 ps), and 4 repeaters on tiles' `scan_out` nets over (worst 482.5 ps at SS) | sign-off run and flat timing sessions on top-route-9, fab9aa3 | met in sign-off; the 4 `scan_out` repeaters open in flat timing |
+| slew, top | at most 320 ps at every pin | 0 pins over in both modes at SS, TT and FF (worst 309.0 ps at SS); in flat timing, 0 cells behind the tile input pins over (top-route-7: 186 at SS, worst 700.3 ps), and 4 repeaters on tiles' `scan_out` nets over (worst 482.5 ps at SS) | sign-off run and flat timing sessions on top-route-9, fab9aa3; the rebuild in `make signoff` from a clean clone of f467c8b: 2 pins over (331.9 ps at SS, `runs/excerpts/rebuild-f467c8b-signoff.txt`) | met in sign-off on top-route-9; open on the rebuild (`rebuild_electrical`) and for the 4 `scan_out` repeaters in flat timing |
 | clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | clocks passes (16 of 16 items) | sign-off run on top-route-9, started at fab9aa3 (top-route-7: worst register clock pin 45.3 ps at TT, port registers within 37.1 ps of core_clk's mean) | met |
 | layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | sign-off run on top-route-9, started at fab9aa3 | met |
 | scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-9, started at f467c8b (and on top-route-7, 445b5a3) | met |
