@@ -38,19 +38,54 @@ clean-top:
 
 # the project's own checks, on the final layouts
 include $(wildcard flow/checks_*.mk)
-OWN_CHECKS ?= scan-shift scan-proof four-state flat-timing power-workloads shares
+OWN_CHECKS ?= scan-shift scan-proof four-state power-workloads shares flat-timing
 
 # Every level from a clean checkout to GDS, then sign-off of each level and
-# the project's own checks. Each runs even when an earlier one fails, and
-# the target fails at the end if any did.
-SIGNOFF_CORES ?= 8
-.PHONY: signoff handoff
+# the project's own checks. Each check runs even when another fails, with
+# its output in $(SIGNOFF_RESULTS)/CHECK.log and its exit status in
+# CHECK.status; the target fails at the end if any check did. A status is
+# newer than the layouts, sources and settings that it judged, so that a
+# make signoff that stopped goes on with the checks it had not finished,
+# and one whose inputs changed runs again. SIGNOFF_JOBS checks run side by
+# side, the sign-off runs at SIGNOFF_CORES threads each; flat timing waits
+# for the top's sign-off run, since together they need more memory than
+# the machine's 47 GB.
+SIGNOFF_CORES ?= 6
+SIGNOFF_JOBS ?= 3
+SIGNOFF_RESULTS := build/signoff-results
+# power first among the own checks, since it takes longest
+SIGNOFF_CHECKS := signoff-tile $(filter power-workloads,$(OWN_CHECKS)) signoff-top \
+  $(filter-out power-workloads,$(OWN_CHECKS))
+SIGNOFF_LAYOUTS := $(foreach level,tag_tile tag_top,$(addprefix build/$(level)/final.,gds odb v def spef)) \
+  $(addprefix build/tag_tile/abstract/,tag_tile.lef tag_tile_slow.lib tag_tile_typical.lib tag_tile_fast.lib)
+SIGNOFF_SOURCES := Makefile $(wildcard flow/checks_*.mk) flow/common.mk \
+  $(shell find rtl tb scripts constraints signoff -type f 2>/dev/null)
+SIGNOFF_MAKEFLAGS = $(filter-out -j% --jobserver% --jobserver-auth=%,$(MAKEFLAGS))
+signoff_command = $(if $(filter signoff-tile,$(1)),signoff run signoff/tag_tile.toml -j $(SIGNOFF_CORES),\
+  $(if $(filter signoff-top,$(1)),signoff run signoff/tag_top.toml -j $(SIGNOFF_CORES),\
+  $(if $(filter power-workloads,$(1)),$(MAKE) --no-print-directory -j $(POWER_JOBS) $(1),\
+  $(MAKE) --no-print-directory $(1))))
+.PHONY: signoff signoff-checks handoff
 signoff: tile-gds tile-abstract top-gds
-	status=0; \
-	signoff run signoff/tag_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/tag_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-checks
+	@status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  read rc < $(SIGNOFF_RESULTS)/$$check.status; \
+	  if [ "$$rc" = 0 ]; then echo "signoff: $$check PASS"; else echo "signoff: $$check FAIL ($$rc), see $(SIGNOFF_RESULTS)/$$check.log"; status=1; fi; \
+	done; \
 	exit $$status
+
+signoff-checks: $(SIGNOFF_CHECKS:%=$(SIGNOFF_RESULTS)/%.status)
+
+$(SIGNOFF_RESULTS)/flat-timing.status: | $(SIGNOFF_RESULTS)/signoff-top.status
+
+$(SIGNOFF_CHECKS:%=$(SIGNOFF_RESULTS)/%.status): $(SIGNOFF_RESULTS)/%.status: $(SIGNOFF_LAYOUTS) $(SIGNOFF_SOURCES)
+	@mkdir -p $(SIGNOFF_RESULTS)
+	@rm -f $@
+	@echo "signoff: $* started $$(date -u '+%F %T')"
+	@rc=0; MAKEFLAGS='$(SIGNOFF_MAKEFLAGS)' $(call signoff_command,$*) > $(SIGNOFF_RESULTS)/$*.log 2>&1 || rc=$$?; \
+	echo $$rc > $@; \
+	echo "signoff: $* ended $$(date -u '+%F %T') with status $$rc"
 
 # views for chip integration
 HANDOFF := build/handoff
