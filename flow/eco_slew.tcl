@@ -93,7 +93,13 @@ proc over_target {} {
 # Nets across the tile row are taken from ECO_SLEW_CROSS_TARGET up, since
 # their slew moves with each route of the channels: top-route-7's first
 # apply took u_frontend.shift_phi[0]'s D pin from below 300 ps to 356.8.
-set target $::env(ECO_SLEW_TARGET)
+# Cell pins are taken from ECO_SLEW_CELL_TARGET up where a level sets it.
+# This stage routes the whole layout again, which moves the slews of nets
+# that it does not touch: on the top rebuilt by make signoff from a clean
+# clone of f467c8b, u_broadcast.u_gap_gate.u_icg/SE went from 283.5 ps at
+# SS on this stage's input to 331.9 ps in sign-off, and wire26344/A from
+# 297.2 to 327.5 ps, against the 320 ps limit.
+set target [expr {[info exists ::env(ECO_SLEW_CELL_TARGET)] ? $::env(ECO_SLEW_CELL_TARGET) : $::env(ECO_SLEW_TARGET)}]
 set cross_target [expr {[info exists ::env(ECO_SLEW_CROSS_TARGET)] ? $::env(ECO_SLEW_CROSS_TARGET) : $target}]
 set macros [expr {[info exists ::env(ECO_SLEW_MACROS)] ? $::env(ECO_SLEW_MACROS) : "pin"}]
 if {$macros eq "1"} {
