@@ -192,3 +192,12 @@ export ECO_SLEW_REPEATER = BUFx8_ASAP7_75t_R
 # buffer halfway: on top-route-8 the one beside a clock gate's scan enable,
 # 84 um from the driver, read 388.6 ps at its own input.
 export ECO_SLEW_REACH = 70
+# Cell loads are taken from 260 ps up. The stage routes the whole layout
+# again, which moves untouched nets: on the top rebuilt from a clean clone
+# of f467c8b, with 300 ps here, u_broadcast.u_gap_gate.u_icg/SE went from
+# 283.5 to 331.9 ps at SS and wire26344/A from 297.2 to 327.5 ps (2 pins
+# over the limit in sign-off; top-route-9's worst was 309.0 ps). Redone
+# from that rebuild's timing ECO layout with 260 ps, the stage buffered 102
+# more load groups (3,243 buffers) and the flow's session on the final
+# layout read 304.5 ps at worst at SS (eco_slew_550/A).
+export ECO_SLEW_CELL_TARGET = 260
