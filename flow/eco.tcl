@@ -1,16 +1,5 @@
 source flow/load.tcl
-# Both corners at once, or with FLOW_ECO_CORNER the one that it names,
-# as sign-off times them: with both loaded, the SDC's port budgets take a
-# reference register near the mean at both corners, and sign-off's
-# sessions one near the mean at their own (see eco_corner below).
-set corners {slow fast}
-if {[info exists ::env(FLOW_ECO_CORNER)]} {
-  set corners [list $::env(FLOW_ECO_CORNER)]
-  set ::env(FLOW_CORNER) $::env(FLOW_ECO_CORNER)
-  load_database $::env(FLOW_IN)
-} else {
-  load_repair_database $::env(FLOW_IN)
-}
+load_repair_database $::env(FLOW_IN)
 set ::env(FLOW_TREE_BUILT) 1
 load_constraints
 
@@ -21,12 +10,8 @@ set spef [file rootname $::env(FLOW_OUT)].spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
-if {[llength $corners] == 1} {
-  read_spef $spef
-} else {
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max
 report_tns
@@ -428,8 +413,7 @@ if {$sizes} {
 # A level that sets ECO_HOLD_TARGET mends hold misses within it: logic on
 # the path goes to a slower threshold voltage where the endpoint gains and
 # setup loses nothing. Such a swap changes no wire.
-# An empty ECO_HOLD_TARGET turns the hold mend off.
-if {[info exists ::env(ECO_HOLD_TARGET)] && $::env(ECO_HOLD_TARGET) ne ""} {
+if {[info exists ::env(ECO_HOLD_TARGET)]} {
   proc slower {master} {
     foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
       if {[string match *$from $master]} {

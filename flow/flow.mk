@@ -28,7 +28,7 @@ endef
 
 LOADER := flow/load.tcl $(FLOW_SDC) flow/$(LEVEL)/config.mk flow/common.mk
 
-.PHONY: synth floorplan pdn scan global_place place checks abstract cts global_route detail_route route_eco eco eco_slew eco_last eco_corner final gds
+.PHONY: synth floorplan pdn scan global_place place checks abstract cts global_route detail_route route_eco eco eco_slew eco_last final gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -44,7 +44,6 @@ route_eco: $(BUILD)/route_eco.odb
 eco: $(BUILD)/eco.odb
 eco_slew: $(BUILD)/eco_slew.odb
 eco_last: $(BUILD)/eco_last.odb
-eco_corner: $(BUILD)/eco_corner.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 abstract: $(BUILD)/abstract/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/abstract/$(LEVEL)_$(corner).lib)
@@ -135,27 +134,7 @@ $(BUILD)/eco_last_swaps.txt: $(BUILD)/eco_slew.odb flow/eco.tcl $(TIMING_DEPENDS
 $(BUILD)/eco_last.odb: $(BUILD)/eco_slew.odb $(BUILD)/eco_last_swaps.txt flow/eco_apply.tcl flow/check_guides.tcl $(LOADER)
 	$(call stage,flow/eco_apply.tcl,$<,$@,FLOW_SWAPS=$(BUILD)/eco_last_swaps.txt)
 
-# Then each corner alone, as sign-off times them. With both corners loaded,
-# the SDC's port budgets count from a register near the mean clock arrival
-# at both corners, and sign-off's sessions from one near the mean at their
-# own: on the top rebuilt from a clean clone, whose electrical ECO took
-# cell loads from 260 ps up, the last ECO's session read the jet_valid
-# input paths against u_head.u_output.entry_word[10] (1216.0 ps at SS,
-# +14.1 ps of slack), and the slow corner alone against
-# u_config.u_core.response_dropped_constituents[0] (1250.5 ps, -20.5 ps).
-# A session at the slow corner alone swaps flavours for setup; one at the
-# fast corner alone makes those swaps and takes back each that lies on an
-# endpoint's worst path missing hold there.
-$(BUILD)/eco_corner_slow.txt: $(BUILD)/eco_last.odb flow/eco.tcl $(TIMING_DEPENDS) $(LOADER)
-	$(call stage,flow/eco.tcl,$<,$@,FLOW_ECO_SIZES=0 FLOW_ECO_CORNER=slow ECO_HOLD_TARGET=)
-
-$(BUILD)/eco_corner_swaps.txt: $(BUILD)/eco_last.odb $(BUILD)/eco_corner_slow.txt flow/eco_hold_guard.tcl $(TIMING_DEPENDS) $(LOADER)
-	$(call stage,flow/eco_hold_guard.tcl,$<,$@,FLOW_CORNER=fast FLOW_SWAPS=$(BUILD)/eco_corner_slow.txt FLOW_SPEF=$(BUILD)/eco_corner_slow.spef)
-
-$(BUILD)/eco_corner.odb: $(BUILD)/eco_last.odb $(BUILD)/eco_corner_swaps.txt flow/eco_apply.tcl flow/check_guides.tcl $(LOADER)
-	$(call stage,flow/eco_apply.tcl,$<,$@,FLOW_SWAPS=$(BUILD)/eco_corner_swaps.txt)
-
-FINAL_IN := $(if $(ECO_SLEW_BUFFER),$(BUILD)/eco_corner.odb,$(BUILD)/eco.odb)
+FINAL_IN := $(if $(ECO_SLEW_BUFFER),$(BUILD)/eco_last.odb,$(BUILD)/eco.odb)
 
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.def &: $(FINAL_IN) flow/final.tcl $(LOADER)
 	$(call stage,flow/final.tcl,$<,$(BUILD)/final.odb)
