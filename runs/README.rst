@@ -45,6 +45,8 @@ top-route-8   top   805629b routed    +9.0     0         +3.8 (10) 0        0   
 top-route-9   top   805629b routed    +9.9     0         +16.6(11) 0        0                  top-route.rst
 top-gr-study  top   805629b GR        (12)                         0        not run            top-route.rst
 top-route-10  top   805629b routed    −106.0   not read  −39.0(13) 0        0                  top-route.rst
+top-rebuild-1 top   805629b routed    (14)                         0        0                  top-route.rst
+top-rebuild-2 top   805629b routed    −20.5    −84.8     +7.2 (15) 0        0                  top-route.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -147,6 +149,18 @@ commit ea4a74f with ``ROUTE_GRT_FLAGS=-resistance_aware``. Its row is
 the first detailed route's extraction read in one SS session (setup and
 hold at SS, before the route ECO); the later stages had not run when this
 row was written (top-route.rst).
+
+(14) top-rebuild-1 is the top that ``make signoff`` built in a fresh clone
+of commit f467c8b with an empty build folder; its first detailed route
+differs a little from top-route-7's. Its final stage's report was not
+kept (the clone's log was written over by top-rebuild-2). Sign-off: slack
+42 of 42, electrical failed on 2 pins (excerpts/rebuild-f467c8b-signoff.txt).
+
+(15) top-rebuild-2 is top-rebuild-1 from its timing ECO layout, with the
+electrical ECO taking cell loads from 260 ps up (commits 5fc8e83 and
+8d31ccf). Its setup and hold are the final stage's report at SS, whose
+port budgets count from another reference register than sign-off's
+session; sign-off's slack passed (top-route.rst).
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from

@@ -73,9 +73,11 @@ its driver (28 checks passed; `runs/excerpts/top-route8-signoff.txt`).
 top-route-9 (commit fab9aa3) puts such a buffer halfway too: the flow's
 sessions on its final layout read 0 cell pins over the limit at SS and
 FF, setup +9.85 ps and hold +5.10 ps at FF, and every tile pin under
-260 ps. Its whole sign-off run passed (above). The flow
-at HEAD makes top-route-9's electrical and last timing ECOs; those of
-top-route-7 are made with `ECO_SLEW_MACROS = 0` and without
+260 ps. Its whole sign-off run passed (above). The flow at HEAD makes
+top-route-9's last timing ECO, and its electrical ECO but for one
+setting: since commit 8d31ccf it takes cell loads from 260 ps up
+(`ECO_SLEW_CELL_TARGET`), where top-route-9's took them from 300 ps; those
+of top-route-7 are made with `ECO_SLEW_MACROS = 0` and without
 `ECO_SLEW_REACH` and `ECO_LAST_HOLD_TARGET`, as at commit 0166d84.
 
 The project's own checks on top-route-9's final netlists: four-state, scan
@@ -119,20 +121,35 @@ of tile-route-4, and the top's synthesis (source paths apart) and global
 route those of top-route-7, while the top's first detailed route
 differed a little from top-route-7's (883,882 µm of wire and 656,373
 vias, as top-route-3's, against 883,833 µm and 655,912), so the clean top
-is a layout of its own. The tile's whole sign-off in it ended in SIGNOFF
-PASS (26 passed, 15.5 minutes). The top's failed electrical: 2 pins over
-the 320 ps slew limit in both modes at SS, TT and FF, worst
-`u_broadcast.u_gap_gate.u_icg/SE` at 331.9 ps at SS and `wire26344/A` at
-327.5 ps, where top-route-9 read 309.0 ps at worst; slack (42 of 42),
-corners, lvs, parasitics, power, grid, ir, clocks, sdc and the bench
-checks passed, and its drc and routing checks were still running when
-this work landed (`signoff/pending`, `rebuild_electrical`;
-`runs/excerpts/rebuild-f467c8b-signoff.txt`, picture
-`runs/first-pass/tag_top_rebuild_final.png`). The project's own
-checks had not started, so `make signoff` has not yet run to its end,
-and as the top's sign-off fails, it would fail. The electrical ECO aims
-at 300 ps (`ECO_SLEW_TARGET`), which left 11 ps on top-route-9 and not
-enough on this route.
+is a layout of its own (top-rebuild-1). The tile's whole sign-off in it
+ended in SIGNOFF PASS (26 passed). The top's failed electrical: 2 pins
+over the 320 ps slew limit, worst `u_broadcast.u_gap_gate.u_icg/SE` at
+331.9 ps at SS (`runs/excerpts/rebuild-f467c8b-signoff.txt`). Both pins
+had been under the electrical ECO's 300 ps aim on its input; its own
+route of the whole layout moved them up by 48.4 and 30.3 ps. The flow
+now aims that stage's cell loads at 260 ps (`ECO_SLEW_CELL_TARGET`,
+commits 5fc8e83 and 8d31ccf).
+
+top-rebuild-2 is that rebuild's top redone from its timing ECO layout
+with the 260 ps aim (electrical ECO, last timing ECO, final, GDS), in the
+same clone. `make signoff` (the Makefile of commit 5b99415, with the
+checks side by side) then ran on it to its end, with both levels up to
+date: the tile's sign-off PASS, the top's whole `signoff run` SIGNOFF
+PASS (29 passed; setup +6.6 ps, hold +0.8 ps, electrical 13 of 13), power
+PASS (idle 4.1%, partial 44.3% of 189.819 mW), scan shift PASS (11 of 11
+chains, three runs, 0 mismatches), scan proof, four-state and shares PASS,
+and flat timing FAIL (setup −41.1 ps and hold −4.2 ps at SS in func, shift hold −14.0 to −19.6 ps, 4 `scan_out` repeaters over the slew limit, and tile register skew 152.7, 107.7 and 99.7 ps with OCV at SS, TT and FF); so `make signoff` failed,
+on flat timing alone (`runs/excerpts/rebuild2-make-signoff.txt`,
+`runs/top-route.rst`; picture
+`runs/first-pass/tag_top_rebuild2_final.png`). Its start at 04:41 UTC ran
+the tile's sign-off and power; the kernel ended its top sign-off for
+memory when a detailed route was started beside it, and its start at
+06:24 UTC took the tile and power from their kept status and ran the rest
+in 2 hours 9 minutes (06:24 to 08:33 UTC). top-rebuild-2 is
+built by the flow at HEAD (from the rebuild's timing ECO layout on) and
+signed off; top-route-9 stays the layout of record named in this README,
+whose own checks and flat timing were run at length, and top-rebuild-2
+is its equal in sign-off, with skew 152.7 ps at SS against 159.0.
 
 The skew across the tile registers (159.0 ps with OCV at SS on
 top-route-9, against 100 ps) is taken on next. Most of it is the clock
@@ -143,8 +160,7 @@ tile pins. In global routes of top-route-7's CTS database
 `-resistance_aware` flag put the tile gates 313 to 341 ps below the root
 at SS on the global-route estimate, against 414 to 559 ps with the stock
 router, with setup and hold far nearer closure before repair. The flow
-passes it with `ROUTE_GRT_FLAGS` (unset by default, so that the flow at
-HEAD still builds top-route-9), and top-route-10 runs the top from that
+passes it with `ROUTE_GRT_FLAGS` (unset by default), and top-route-10 runs the top from that
 CTS database with it: on its first detailed route's extraction the tile
 gates stand 368 to 409 ps below the root at SS (top-route-7: 471 to 577
 ps), within 41.1 ps of each other (106.9 ps), and their skew with OCV is
@@ -152,9 +168,13 @@ ps), within 41.1 ps of each other (106.9 ps), and their skew with OCV is
 removal (`ECO_SETUP_REPAIR_ARGS=-skip_buffer_removal`), which stopped
 with GRT-0703 otherwise. On the first route ECO's extraction its
 second repair read setup −63.4 ps and hold −41.8 ps (top-route-7:
-−101.6 and −46.4 ps). top-route-10 was in its second route ECO's detailed
-route when this work landed; it is not signed off, and top-route-9 stays
-the layout of record.
+−101.6 and −46.4 ps). Its second route ECO and its timing ECO then ran
+(setup +6.25 ps in the timing ECO's session), but its electrical ECO,
+started four times beside other runs, has not finished: stopped at once
+to take the 260 ps cell target, ended by the kernel for memory at the end
+of its route while the rebuild's checks ran beside it, and twice stopped
+to leave memory to sign-off. It has no final layout, no register skew and
+no sign-off; top-route-9 stays the layout of record.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
@@ -170,7 +190,7 @@ flow that run read.
 | gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: sign-off run on top-route-9, started at fab9aa3 | met on both routed netlists |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
 | core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; setup +9.8 ps, hold +5.1 ps); flat: setup −39.0 ps (func, SS, `jet_valid` port paths), func hold +2.4 ps (SS) and +3.8 ps (FF), shift hold −21.6 ps (FF) | sign-off run on top-route-9, started at fab9aa3; flat: `make flat-timing-*` sessions on top-route-9 at fab9aa3 | met in sign-off; flat timing open |
-| slew, top | at most 320 ps at every pin | 0 pins over in both modes at SS, TT and FF (worst 309.0 ps at SS); in flat timing, 0 cells behind the tile input pins over (top-route-7: 186 at SS, worst 700.3 ps), and 4 repeaters on tiles' `scan_out` nets over (worst 482.5 ps at SS) | sign-off run and flat timing sessions on top-route-9, fab9aa3; the rebuild in `make signoff` from a clean clone of f467c8b: 2 pins over (331.9 ps at SS, `runs/excerpts/rebuild-f467c8b-signoff.txt`) | met in sign-off on top-route-9; open on the rebuild (`rebuild_electrical`) and for the 4 `scan_out` repeaters in flat timing |
+| slew, top | at most 320 ps at every pin | 0 pins over in both modes at SS, TT and FF (worst 309.0 ps at SS); in flat timing, 0 cells behind the tile input pins over (top-route-7: 186 at SS, worst 700.3 ps), and 4 repeaters on tiles' `scan_out` nets over (worst 482.5 ps at SS) | sign-off run and flat timing sessions on top-route-9, fab9aa3; top-rebuild-1, in `make signoff` from a clean clone of f467c8b: 2 pins over (331.9 ps at SS, `runs/excerpts/rebuild-f467c8b-signoff.txt`); top-rebuild-2, with the electrical ECO aimed at 260 ps: electrical 13 of 13 in its whole sign-off run in `make signoff` (`runs/excerpts/rebuild2-make-signoff.txt`) | met in sign-off on top-route-9 and top-rebuild-2; open for the 4 `scan_out` repeaters in flat timing |
 | clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | clocks passes (16 of 16 items) | sign-off run on top-route-9, started at fab9aa3 (top-route-7: worst register clock pin 45.3 ps at TT, port registers within 37.1 ps of core_clk's mean) | met |
 | layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | sign-off run on top-route-9, started at fab9aa3 | met |
 | scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-9, started at f467c8b (and on top-route-7, 445b5a3) | met |
@@ -179,7 +199,7 @@ flow that run read.
 | tile utilization | 58% | 57.9% (3,491.1 of 6,031.7 µm²) | `make shares` on top-route-7's tile (as tile-route-4), 445b5a3 | met within 3 points |
 | channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-7, 445b5a3 | met |
 | SLVT share | at most 28% of cells | 1.88% of 489,312 cells (tile 1.66%, top 3.38%) | `make shares` on top-route-9, fab9aa3 | met |
-| skew across tile registers | at most 100 ps | 159.0 ps with OCV at SS, 111.4 ps at TT, 100.6 ps at FF (top-route-7: 143.6, 122.2 and 119.3 ps) | `make flat-timing-*` sessions on top-route-9, fab9aa3 | open |
+| skew across tile registers | at most 100 ps | 159.0 ps with OCV at SS, 111.4 ps at TT, 100.6 ps at FF (top-route-7: 143.6, 122.2 and 119.3 ps) | `make flat-timing-*` sessions on top-route-9, fab9aa3; top-rebuild-2 in `make signoff`: 152.7, 107.7 and 99.7 ps | open |
 | static IR drop | 1% tile, 2% top | tile passes; top passes (top-route-7: 1.16%, 8.1 mV, VSS; VDD 1.08%) | sign-off of tile-route-4 (90c37b3); sign-off run on top-route-9, started at fab9aa3 | met |
 | tile power | | 9.49 mW on the workload's stream | sign-off of tile-route-4, 90c37b3 | measured |
 | idle and partial power | at most 15% and 55% of full load | idle 4.1% (7.745 mW), partial 44.3% (84.062 mW) of 189.835 mW (standard cells, SRAMs' 5.64 mW apart) | `make -j3 power-workloads` on the final netlists and SPEF of top-route-9 (its tile as tile-route-4), started at f467c8b | met |
@@ -203,10 +223,12 @@ tile edges, which passes on top-route-9 by 2.4 ps at SS, but moved by
 some 10 ps between top-route-7 (−4.5 ps at FF), top-route-8 (−7.9 ps at
 SS) and top-route-9, needs that margin too; the four repeaters on tiles'
 `scan_out` nets, over the slew limit in flat timing only (482.5 ps at
-SS), which a buffer at the tile's pin would mend; and a whole `make
-signoff` from a clean
-checkout, whose first try (above) built both levels in 4 hours 14
-minutes and failed the top's electrical check. The repair on the routed layout still loses about 100 ps
+SS), which a buffer at the tile's pin would mend; and a whole `make signoff` from a clean checkout
+in one go: the flow (4 hours 14 minutes) and the checks (some 2 hours
+side by side) have each run to their end, on top-rebuild-1's and
+top-rebuild-2's layouts (above), but not yet both in one run at the
+flow at HEAD; top-route-10 (resistance-aware routes) is to be finished
+with the machine to itself. The repair on the routed layout still loses about 100 ps
 of setup after its route in each round, because long nets extract at up
 to twice their Steiner estimate; the timing ECO on the extraction closes
 setup and hold in its place, and each route of the whole layout after it
@@ -272,13 +294,26 @@ eight cores.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole `signoff run` on each level and the project's own checks (`scan-shift`,
-`scan-proof`, `four-state`, `flat-timing`, `power-workloads`, `shares`), and
-fails at the end if any failed. It takes hours; the top's scan shift alone
-takes about 80 minutes in Icarus. Power on the three workloads took about two and a half
-hours beside other runs (two Verilator builds of the whole design and three
-replays). `make handoff` collects the GDS, LEF,
-Liberty for SS, TT and FF, netlist, SPEF, DEF and SDCs of each level under
-`build/handoff/`.
+`scan-proof`, `four-state`, `power-workloads`, `shares`, `flat-timing`), and
+fails at the end if any failed. The checks run `SIGNOFF_JOBS` (3) at a
+time, each sign-off run at `SIGNOFF_CORES` (6) threads; flat timing waits
+for the top's sign-off run, since the two together need more memory than
+the machine's 47 GB. Each check writes its output to
+`build/signoff-results/CHECK.log` and its exit status to `CHECK.status`,
+and the target prints PASS or FAIL for each at the end. A status is newer
+than the layouts, sources and settings that it judged, so a `make signoff`
+that stopped part way runs again only the checks that had not ended, and
+one whose inputs changed runs them again; a check's status stands until
+its inputs change (delete it to run the check again). The flow takes
+about 4 hours 15 minutes from an empty build folder at 8 threads; the
+checks after it took 2 hours 9 minutes for the six that the last start ran, with the tile's sign-off (14 minutes) and power (95 minutes) taken from an earlier start (run in
+`runs/top-route.rst`, the rebuild's `make signoff`). The top's sign-off
+run took about an hour alone and 1 hour 44 minutes beside the other checks; nothing else heavy should
+run beside it: a detailed route started beside `make signoff` (about 18
+GB) brought the kernel to end a process for memory twice in one session,
+once the route and once the top's sign-off run. `make handoff` collects
+the GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, DEF and SDCs of
+each level under `build/handoff/`.
 
 Stage targets are `make tile-STAGE` and `make top-STAGE`, with STAGE one of
 synth, floorplan, pdn, scan, global-place, place, checks, cts, global-route,
