@@ -190,7 +190,7 @@ flow that run read.
 | gate-level runs | pass from three random starts and all ones | tile: 16 of 16; top: 20 of 20 | tile sign-off at 90c37b3; top: sign-off run on top-route-9, started at fab9aa3 | met on both routed netlists |
 | core clock 1.0 GHz, tile | slack ≥ 0, SS and FF, extracted | setup +16.4 ps, hold +3.8 ps | tile-route-4, 82a7def (flow a4c9ea5) | met |
 | core clock 1.0 GHz, top | slack ≥ 0, SS and FF, extracted | slack passes at every corner and mode on the tile's views (42 of 42 items; setup +9.8 ps, hold +5.1 ps); flat: setup −39.0 ps (func, SS, `jet_valid` port paths), func hold +2.4 ps (SS) and +3.8 ps (FF), shift hold −21.6 ps (FF) | sign-off run on top-route-9, started at fab9aa3; flat: `make flat-timing-*` sessions on top-route-9 at fab9aa3 | met in sign-off; flat timing open |
-| slew, top | at most 320 ps at every pin | 0 pins over in both modes at SS, TT and FF (worst 309.0 ps at SS); in flat timing, 0 cells behind the tile input pins over (top-route-7: 186 at SS, worst 700.3 ps), and 4 repeaters on tiles' `scan_out` nets over (worst 482.5 ps at SS) | sign-off run and flat timing sessions on top-route-9, fab9aa3; top-rebuild-1, in `make signoff` from a clean clone of f467c8b: 2 pins over (331.9 ps at SS, `runs/excerpts/rebuild-f467c8b-signoff.txt`); top-rebuild-2, with the electrical ECO aimed at 260 ps: electrical 13 of 13 in its whole sign-off run in `make signoff` (`runs/excerpts/rebuild2-make-signoff.txt`) | met in sign-off on top-route-9 and top-rebuild-2; open for the 4 `scan_out` repeaters in flat timing |
+| slew, top | at most 320 ps at every pin | 0 pins over in both modes at SS, TT and FF (worst 309.0 ps at SS); in flat timing, 0 cells behind the tile input pins over (top-route-7: 186 at SS, worst 700.3 ps), and 4 repeaters on tiles' `scan_out` nets over (worst 482.5 ps at SS) | sign-off run and flat timing sessions on top-route-9, fab9aa3; top-rebuild-1, in `make signoff` from a clean clone of f467c8b: 2 pins over (331.9 ps at SS, `runs/excerpts/rebuild-f467c8b-signoff.txt`); top-rebuild-2 (flow of f467c8b to its timing ECO, then of 8d31ccf, with the electrical ECO aimed at 260 ps): electrical 13 of 13 in its whole sign-off run in `make signoff` of 5b99415 (`runs/excerpts/rebuild2-make-signoff.txt`) | met in sign-off on top-route-9 and top-rebuild-2; open for the 4 `scan_out` repeaters in flat timing |
 | clock pin slew and port register skew, top | 60 ps at TT; port registers within 50 ps of the mean | clocks passes (16 of 16 items) | sign-off run on top-route-9, started at fab9aa3 (top-route-7: worst register clock pin 45.3 ps at TT, port registers within 37.1 ps of core_clk's mean) | met |
 | layout checks, top | drc, lvs, routing and parasitics clean | all pass (drc on 419 of 2,093 windows, as sign-off draws them) | sign-off run on top-route-9, started at fab9aa3 | met |
 | scan shift, top | every chain shifts | 11 of 11 chains, three runs, 0 mismatches | `make scan-shift-top` on top-route-9, started at f467c8b (and on top-route-7, 445b5a3) | met |
@@ -199,7 +199,7 @@ flow that run read.
 | tile utilization | 58% | 57.9% (3,491.1 of 6,031.7 µm²) | `make shares` on top-route-7's tile (as tile-route-4), 445b5a3 | met within 3 points |
 | channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-7, 445b5a3 | met |
 | SLVT share | at most 28% of cells | 1.88% of 489,312 cells (tile 1.66%, top 3.38%) | `make shares` on top-route-9, fab9aa3 | met |
-| skew across tile registers | at most 100 ps | 159.0 ps with OCV at SS, 111.4 ps at TT, 100.6 ps at FF (top-route-7: 143.6, 122.2 and 119.3 ps) | `make flat-timing-*` sessions on top-route-9, fab9aa3; top-rebuild-2 in `make signoff`: 152.7, 107.7 and 99.7 ps | open |
+| skew across tile registers | at most 100 ps | 159.0 ps with OCV at SS, 111.4 ps at TT, 100.6 ps at FF (top-route-7: 143.6, 122.2 and 119.3 ps) | `make flat-timing-*` sessions on top-route-9, fab9aa3; top-rebuild-2 (flow of f467c8b to its timing ECO, then of 8d31ccf) in `make signoff` of 5b99415: 152.7, 107.7 and 99.7 ps | open |
 | static IR drop | 1% tile, 2% top | tile passes; top passes (top-route-7: 1.16%, 8.1 mV, VSS; VDD 1.08%) | sign-off of tile-route-4 (90c37b3); sign-off run on top-route-9, started at fab9aa3 | met |
 | tile power | | 9.49 mW on the workload's stream | sign-off of tile-route-4, 90c37b3 | measured |
 | idle and partial power | at most 15% and 55% of full load | idle 4.1% (7.745 mW), partial 44.3% (84.062 mW) of 189.835 mW (standard cells, SRAMs' 5.64 mW apart) | `make -j3 power-workloads` on the final netlists and SPEF of top-route-9 (its tile as tile-route-4), started at f467c8b | met |
