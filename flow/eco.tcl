@@ -126,6 +126,123 @@ if {[info exists ::env(ECO_CLOCK_TRIM)]} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Clock pins of hardened blocks, at a level that names them in
+# ECO_TILE_TRIM_PINS: each pin's own clock cells (those that drive toward
+# it alone, from the pin back to the first net with more than one load)
+# take, one change at a time, whichever master lowers a cost most, while a
+# change gains more than ECO_TILE_TRIM_GAIN ps: the pins' spread at SS plus
+# their mean distance from their mean, since with only the spread no
+# change counted while several pins stood at one end (top-route-11). A
+# cell may take another flavour of its master, which keeps every wire;
+# where the stage may resize (FLOW_ECO_SIZES), a buffer may also take any
+# master of ECO_TILE_TRIM_CELLS, which eco_apply.tcl places and routes.
+# The route ECO's delay buffers add about 40 ps each at SS (top-route-11:
+# 39.3 to 43.0 ps from input to output), and left that run's tile pins
+# 29.7 ps apart; the buffers of ECO_TILE_TRIM_CELLS span some 24 ps below
+# that. On that run's route ECO layout this took the pins from 30.3 to
+# 8.3 ps apart, in a study session on the same extraction.
+if {[info exists ::env(ECO_TILE_TRIM_PINS)]} {
+  proc flavours {master} {
+    foreach suffix {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R} {
+      if {[string match *$suffix $master]} {
+        set base [string range $master 0 end-[string length $suffix]]
+        return [lmap other {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R} {expr {"$base$other"}}]
+      }
+    }
+    return [list $master]
+  }
+  proc trim_candidates {inst} {
+    set master [[$inst getMaster] getName]
+    set candidates [flavours $master]
+    if {(![info exists ::env(FLOW_ECO_SIZES)] || $::env(FLOW_ECO_SIZES)) && [string match BUF* $master]
+        && [info exists ::env(ECO_TILE_TRIM_CELLS)]} {
+      set candidates [lsort -unique [concat $candidates $::env(ECO_TILE_TRIM_CELLS)]]
+    }
+    return [lsearch -all -inline -not -exact $candidates $master]
+  }
+  # the pin's own clock cells, nearest the pin first
+  proc own_clock_cells {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isBlock]
+          || ([[$driver getMaster] isSequential] && ![string match ICG* [[$driver getMaster] getName]])} {
+        break
+      }
+      lappend cells $driver
+      set input ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK"} {
+          set input $candidate
+        }
+      }
+      if {$input eq ""} {
+        break
+      }
+      set net [$input getNet]
+    }
+    return $cells
+  }
+  # the spread, the cost of a change: the spread, and the mean distance
+  # from the pins' mean, so that one of several pins at an end counts too
+  proc pin_spread {pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set distance 0.0
+    foreach arrival $arrivals {
+      set distance [expr {$distance + abs($arrival - $mean)}]
+    }
+    return [list $low $high [expr {$high - $low + $distance / [llength $arrivals]}]]
+  }
+  set trim_pins [get_pins $::env(ECO_TILE_TRIM_PINS)]
+  set trim_cells {}
+  foreach pin $trim_pins {
+    set cells [own_clock_cells [sta::sta_to_db_pin $pin]]
+    puts "eco tile trim: [get_full_name $pin] own cells [lmap inst $cells {list [$inst getName] [[$inst getMaster] getName]}]"
+    lappend trim_cells {*}$cells
+  }
+  lassign [pin_spread $trim_pins] earliest latest
+  puts [format "eco tile trim: %d pins, %.1f to %.1f ps at SS, spread %.1f ps" [llength $trim_pins] $earliest $latest [expr {$latest - $earliest}]]
+  for {set step 0} {$step < 64} {incr step} {
+    lassign [pin_spread $trim_pins] earliest latest cost
+    set best ""
+    set best_cost [expr {$cost - $::env(ECO_TILE_TRIM_GAIN)}]
+    foreach inst $trim_cells {
+      set from [[$inst getMaster] getName]
+      foreach to [trim_candidates $inst] {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$to] 0]
+        lassign [pin_spread $trim_pins] low high trial
+        if {$trial < $best_cost} {
+          set best [list $inst $from $to $low $high]
+          set best_cost $trial
+        }
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$from] 0]
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst from to low high
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$to] 0]
+    if {![dict exists $trimmed [$inst getName]]} {
+      dict set trimmed [$inst getName] $from
+    }
+    puts [format "eco tile trim: %s %s to %s, spread %.1f to %.1f ps" [$inst getName] $from $to [expr {$latest - $earliest}] [expr {$high - $low}]]
+  }
+  lassign [pin_spread $trim_pins] earliest latest
+  puts [format "eco tile trim: pins now %.1f to %.1f ps at SS, spread %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+  report_worst_slack -max
+  report_worst_slack -min
+}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set swapped {}
   foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$::env(ECO_SETUP_MARGIN)}]] {

@@ -99,7 +99,17 @@ export CTS_TRUNK_NDR = 0
 export CTS_FEED_STEP = 80
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 # delay of one CTS_DELAY_BUFFER at SS, ps, for trimming the tiles' pins
+# and the port registers' clock, as the route ECO's session reads it; on
+# the extraction after its route, top-route-11's trims before the tile
+# gates read 39.3 to 43.0 ps from input to output
 export CTS_TRIM_STEP = 32
+# Tile pins are trimmed in both route ECO rounds, from 16 ps early: a
+# buffer too many is taken back by the timing ECO's tile trim below,
+# which has 0 to 23.5 ps less delay for each (BUFx4_ASAP7_75t_R down to
+# BUFx6f_ASAP7_75t_SL on top-route-11's extraction). Less than 16 ps is
+# for the flavours of the tile gates.
+export CTS_TRIM_THRESHOLD = 16
+export CTS_TRIM_ROUNDS = 2
 export TILE_LATENCY = $(TILE_ABSTRACT)/tag_tile_slow.latency
 export HOLD_MARGIN = 10
 # Scan links between flops of far apart clock branches need hold buffers,
@@ -169,6 +179,15 @@ export ECO_HOLD_TARGET = 3
 # +2.82 ps at FF on the tile's views and -4.5 ps in flat timing, with
 # every tile's own parasitics.
 ECO_LAST_HOLD_TARGET = 12
+# Both timing ECOs first bring the tiles' clock pins together (eco.tcl):
+# after the route ECO, top-route-11's pins stood 29.7 ps apart at SS, the
+# delay buffers being one 39 to 43 ps step each, and its tile registers
+# 120.4 ps apart with OCV in flat timing. The first ECO may give the
+# delay buffers other masters, which are placed and routed; the last one
+# changes flavours only, after the last route of the whole layout.
+export ECO_TILE_TRIM_PINS = u_tile_*/core_clk
+export ECO_TILE_TRIM_GAIN = 0.5
+export ECO_TILE_TRIM_CELLS = $(foreach size,x2 x3 x4 x4f x5 x6f,$(foreach vt,SL L R,BUF$(size)_ASAP7_75t_$(vt)))
 
 # Electrical ECO after the timing ECO (eco_slew.tcl), against the same
 # slew target. On top-route-6 every pin over it had 150 ps of setup slack
