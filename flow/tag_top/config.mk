@@ -36,7 +36,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-export FLOOR_SRAM_GAP = 24.192
+# The gap between the SRAMs' pin edges holds the read mux, the first
+# broadcast register and the hold buffers of the SRAMs' inputs. At 24.192
+# um, top-route-11's second route ECO had 769 cells in the gap's band 20
+# to 30 um above the tile row at placement and 1,170 after the route
+# ECOs, and its detailed route left 480 of its 520 violations after four
+# iterations within 20 um of that band's middle (x 450 to 470 um, y 180 to
+# 190 um), where one worker then took some 9 minutes an iteration.
+export FLOOR_SRAM_GAP = 36.288
 # The SRAMs block M1 to M4, so the top's north band is 16.2 um taller than
 # the planned one (FLOOR_BAND_NORTH, which sizes the tile) to let the buses
 # pass under them.
