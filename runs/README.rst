@@ -51,6 +51,9 @@ tile-route-5  tile  82a7def ECO       +7.5     0         +22.7(16) 0        0   
 top-cts-study top   805629b CTS       (17)                                                      top-route.rst
 top-route-11  top   805629b GR        −28.3    −61.8     −52.7(18) 0        not run            top-route.rst
 top-gr-study2 top   805629b GR        (19)                         0        not run            top-route.rst
+top-route-11b top   805629b route ECO (20)                         0        not run            top-route.rst
+top-route-12  top   805629b route ECO (21)                         0        not run            top-route.rst
+top-route-13  top   805629b floorplan (22)                                                     top-route.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -184,14 +187,29 @@ tree flavour studies.
 
 (18) top-route-11 is top-route-10's placed database with the SLVT clock
 trees of commit 1205cd2, on tile-route-5's views. Its row is the global
-route stage's last report (after its repairs); the later stages were
-running when this row was written (top-route.rst).
+route stage's last report (after its repairs); it was stopped in its
+second route ECO's detailed route (top-route.rst).
 
 (19) top-gr-study2 is four global routes of top-route-11's CTS database
 (stock and resistance-aware, clock on M4 to M7 or on M6 and M7), read
 for the tile gates' arrival below the root and the slack before repair,
 and a run of top-route-10's electrical ECO with stock incremental routes,
 read for its detailed route's convergence; figures in top-route.rst.
+
+(20) top-route-11b is top-route-11's first route ECO layout, measured in
+study sessions: the tile gates 29.7 ps apart at SS, flat timing in func
+mode at SS with a tile register skew with OCV of 120.4 ps
+(``runs/excerpts/top-route11-route-eco-flat.txt``), the trims' delays by
+master, and a detailed route of its second route ECO to four iterations,
+read for where its violations lie (top-route.rst).
+
+(21) top-route-12 is top-route-11 from its first route ECO layout with
+the tile trims of commit 7ec7238; it was running when this row was
+written.
+
+(22) top-route-13 is the top from the floorplan with the SRAM gap of
+commit 090690f and the tile trims; it was running when this row was
+written.
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from
