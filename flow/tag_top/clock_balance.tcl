@@ -103,6 +103,24 @@ foreach sram $::held_srams {
     set x [expr {[$pin xCenter] / double($dbu)}]
   }
   set driver [trunk_buffer clock_sram_$count $x $trunk_y $net]
+  # CTS_SRAM_DELAY_BUFFERS of CTS_DELAY_BUFFER after it clock the SRAM
+  # later: on top-route-11's first route, the SRAMs took the clock 241 ps
+  # before the registers that their read data go to (509.0 against 750.5
+  # ps at FF), hold from bank 1 into u_head_words failed by 11.3 ps at FF,
+  # and the route ECO put 484 hold buffers in the gap between the SRAMs,
+  # where its detailed routes then converged slowly; the worst setup
+  # slack from the SRAMs was 272.2 ps at SS, into them 44.8 ps.
+  if {[info exists ::env(CTS_SRAM_DELAY_BUFFERS)]} {
+    for {set step 1} {$step <= $::env(CTS_SRAM_DELAY_BUFFERS)} {incr step} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] clock_sram_${count}_delay$step]
+      $delay setLocation [expr {round($x * $dbu)}] [expr {round($trunk_y * $dbu)}]
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $driver
+      set driver [odb::dbNet_create $block clock_sram_${count}_delay${step}_out]
+      $driver setSigType CLOCK
+      [$delay findITerm Y] connect $driver
+    }
+  }
   [$sram findITerm clk] connect $driver
   puts "clock trunk: [$sram getName] behind clock_sram_$count on [$net getName], beside [[lindex $nearest 1] getName]"
   incr count

@@ -102,6 +102,9 @@ export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 # its detailed route for time) tried CTS_SRAM_BUFFER_AT = driver and
 # CTS_TRUNK_NDR = 1.
 export CTS_SRAM_BUFFER_AT = pin
+# three delay buffers clock the SRAMs some 60 ps later at FF and 120 ps at
+# SS, so that their read data need no hold buffers (clock_balance.tcl)
+export CTS_SRAM_DELAY_BUFFERS = 3
 export CTS_TRUNK_NDR = 0
 export CTS_FEED_STEP = 80
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_R
