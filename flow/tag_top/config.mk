@@ -102,9 +102,12 @@ export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 # its detailed route for time) tried CTS_SRAM_BUFFER_AT = driver and
 # CTS_TRUNK_NDR = 1.
 export CTS_SRAM_BUFFER_AT = pin
-# three delay buffers clock the SRAMs some 60 ps later at FF and 120 ps at
-# SS, so that their read data need no hold buffers (clock_balance.tcl)
-export CTS_SRAM_DELAY_BUFFERS = 3
+# Two delay buffers clock the SRAMs later, so that their read data need
+# no hold buffers (clock_balance.tcl). With three, top-route-13's tree on
+# the placement estimate gave hold from the SRAMs +77.0 ps and into them
+# +8.8 ps at FF (setup +352.6 ps from them at SS), and the route ECO's
+# hold margin is 10 ps; one buffer moves both by some 20 ps at FF.
+export CTS_SRAM_DELAY_BUFFERS = 2
 export CTS_TRUNK_NDR = 0
 export CTS_FEED_STEP = 80
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_R
