@@ -132,7 +132,7 @@ if {[info exists ::env(ECO_CLOCK_TRIM)]} {
 # it alone, from the pin back to the first net with more than one load)
 # take, one change at a time, whichever master lowers a cost most, while a
 # change gains more than ECO_TILE_TRIM_GAIN ps: the pins' spread at SS plus
-# their mean distance from their mean, since with only the spread no
+# their mean distance above the earliest, since with only the spread no
 # change counted while several pins stood at one end (top-route-11). A
 # cell may take another flavour of its master, which keeps every wire;
 # where the stage may resize (FLOW_ECO_SIZES), a buffer may also take any
@@ -190,18 +190,15 @@ if {[info exists ::env(ECO_TILE_TRIM_PINS)]} {
     }
     return $cells
   }
-  # the spread, the cost of a change: the spread, and the mean distance
-  # from the pins' mean, so that one of several pins at an end counts too
+  # the spread, the cost of a change: the spread, and the pins' mean
+  # distance above the earliest, so that one of several pins at the late
+  # end counts too, and the pins come down to the earliest
   proc pin_spread {pins} {
     set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-    set distance 0.0
-    foreach arrival $arrivals {
-      set distance [expr {$distance + abs($arrival - $mean)}]
-    }
-    return [list $low $high [expr {$high - $low + $distance / [llength $arrivals]}]]
+    set distance [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $low}]
+    return [list $low $high [expr {$high - $low + $distance}]]
   }
   set trim_pins [get_pins $::env(ECO_TILE_TRIM_PINS)]
   set trim_cells {}
@@ -240,6 +237,11 @@ if {[info exists ::env(ECO_TILE_TRIM_PINS)]} {
   }
   lassign [pin_spread $trim_pins] earliest latest
   puts [format "eco tile trim: pins now %.1f to %.1f ps at SS, spread %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+  foreach pin $trim_pins {
+    set cells [own_clock_cells [sta::sta_to_db_pin $pin]]
+    puts [format "eco tile trim: %s at %.1f ps, %s" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+      [lmap inst $cells {[$inst getMaster] getName}]]
+  }
   report_worst_slack -max
   report_worst_slack -min
 }

@@ -199,7 +199,7 @@ ECO_LAST_HOLD_TARGET = 12
 # delay buffers other masters, which are placed and routed; the last one
 # changes flavours only, after the last route of the whole layout.
 export ECO_TILE_TRIM_PINS = u_tile_*/core_clk
-export ECO_TILE_TRIM_GAIN = 0.5
+export ECO_TILE_TRIM_GAIN = 0.1
 export ECO_TILE_TRIM_CELLS = $(foreach size,x2 x3 x4 x4f x5 x6f,$(foreach vt,SL L R,BUF$(size)_ASAP7_75t_$(vt)))
 
 # Electrical ECO after the timing ECO (eco_slew.tcl), against the same
