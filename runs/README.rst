@@ -204,11 +204,14 @@ master, and a detailed route of its second route ECO to four iterations,
 read for where its violations lie (top-route.rst).
 
 (21) top-route-12 is top-route-11 from its first route ECO layout with
-the tile trims of commit 7ec7238; it was running when this row was
-written.
+the tile trims of commit 7ec7238; its timing ECO brought the tile pins
+from 46.5 to 11.2 ps apart at SS, and its route was running when this
+row was written.
 
 (22) top-route-13 is the top from the floorplan with the SRAM gap of
-commit 090690f and the tile trims; it was running when this row was
+commit 090690f, and from its tree on with the SRAM clock delay of commit
+d4405f0 and the tile trims; its first route ECO added 242 hold buffers
+(top-route-11: 1,466), and its route was running when this row was
 written.
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
