@@ -176,8 +176,9 @@ to shorten that path were tried:
   those guides (915 violations after sixteen iterations, 41 minutes an
   iteration, where top-rebuild-2's went to 0 in nine); it was stopped
   and is not run further. The resistance-aware guides carry much of the
-  wire to M6 and M7, with a fifth more vias; why that route alone does
-  not converge was not found.
+  wire to M6 and M7, with a fifth more vias. Why that route alone did
+  not converge was not found there; the slow routes of top-route-11's
+  route ECOs were later traced to the SRAM gap (below).
 - Faster clock cells. Since commit 1205cd2 both levels build their
   clock trees of SLVT cells (the tile: BUFx16f root, x8/x12/x16f
   buffers, ICGx4 gates; the top: BUFx16f trunk, ICGx5 tile gates, SLVT
@@ -192,25 +193,36 @@ to shorten that path were tried:
   gates some 80 ps nearer the root on the placement estimate (239.4 to
   244.4 ps against 320.1 to 325.7 ps, gate skew with OCV 34.4 against
   41.5 ps; `runs/top-route.rst`, clock tree flavour studies).
-  top-route-11 runs the top of commit 1205cd2 on tile-route-5's views
-  from top-route-10's placement: its tree puts the gates 242.0 to 247.3
-  ps below the root on the estimate, and its global route ended with
-  setup −28.3 ps and hold −52.7 ps before the detailed route
-  (top-route-10: −37.2 and −52.1 ps). Its later stages, sign-off and
-  flat timing are still to run. On its first detailed route's
-  extraction the gates stood 267.6 to 321.2 ps below the root (spread
-  53.6 ps, gate skew with OCV 84.2 ps), some 90 ps nearer than
-  top-route-10's, and the route ECO's trims brought the tile pins within
-  26.1 ps of each other at SS. Its route ECOs' detailed routes converge
-  slowly (the first 19 iterations to none left; the second stood at 194
-  violations after fifteen, at 19:10 UTC, still running). It still
-  routes with `-resistance_aware`,
-  which global routes of its tree show to be worth 90 to 170 ps of trunk
-  against the stock router, and 85 to 130 ps against it with the clock
-  on M6 and M7 alone, so its
-  electrical ECO's route may meet top-route-10's: run again with that
-  stage's own routes stock, that route converged no better
-  (`runs/top-route.rst`, global route studies on top-route-11's tree).
+  top-route-11 ran the top of commit 1205cd2 on tile-route-5's views
+  from top-route-10's placement and was stopped in its second route
+  ECO's detailed route. Its first route ECO's layout was measured
+  instead (`runs/top-route.rst`): the tile gates 305.8 to 335.5 ps
+  below the root at SS (29.7 ps apart), and in flat timing in func mode
+  at SS a tile register skew with OCV of 120.4 ps (top-route-9: 159.0
+  ps; `runs/excerpts/top-route11-route-eco-flat.txt`), 54.3 ps without
+  OCV. The trunk's arrivals had moved alike for every tile between the
+  two routes (within 2.8 ps); the trims had not, because each delay
+  buffer added 39 to 43 ps where the route ECO's session took 32 ps.
+- Finer trims. Since commit 7ec7238 both timing ECOs trim the tiles'
+  clock pins by the masters of each pin's own clock cells (flavours
+  after the last route, other buffer sizes before it), and the second
+  route ECO trims again. In top-route-12 (top-route-11 from its first
+  route ECO layout) the timing ECO took the pins from 46.5 to 11.2 ps
+  apart at SS; with the cost of commit 4fbfd25 the same trim reached 4.0
+  ps in a study session on the same layout. top-route-12's timing ECO
+  route was still running when this README was written: it has no final
+  layout, sign-off or flat timing yet.
+- The SRAM gap. The detailed routes of the route ECOs converged slowly
+  because of hold buffers in the gap between the SRAMs: the SRAMs took
+  the clock 241 ps before the registers of their read data, and the
+  first route ECO of top-route-11 put 484 hold buffers there; 480 of the
+  520 violations left after four iterations of a rerun of its second
+  route lay in that gap. Commit 559225c clocks each SRAM behind delay
+  buffers (two since commit d4405f0); top-route-13, the top from the
+  floorplan with the gap widened to 36.288 µm (commit 090690f; the
+  placer filled the extra room) and that delay, added 242 hold buffers
+  in its first route ECO against 1,466. Its first route ECO's detailed
+  route was running when this README was written.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
@@ -235,7 +247,7 @@ flow that run read.
 | tile utilization | 58% | 57.9% (3,491.1 of 6,031.7 µm²) | `make shares` on top-route-7's tile (as tile-route-4), 445b5a3 | met within 3 points |
 | channel between tiles | at most 10 µm | 6.48 µm | `make shares` on top-route-7, 445b5a3 | met |
 | SLVT share | at most 28% of cells | 1.88% of 489,312 cells (tile 1.66%, top 3.38%) | `make shares` on top-route-9, fab9aa3 | met |
-| skew across tile registers | at most 100 ps | 159.0 ps with OCV at SS, 111.4 ps at TT, 100.6 ps at FF (top-route-7: 143.6, 122.2 and 119.3 ps) | `make flat-timing-*` sessions on top-route-9, fab9aa3; top-rebuild-2 (flow of f467c8b to its timing ECO, then of 8d31ccf) in `make signoff` of 5b99415: 152.7, 107.7 and 99.7 ps; top-route-11 (SLVT trees, 1205cd2) not finished | open |
+| skew across tile registers | at most 100 ps | 159.0 ps with OCV at SS, 111.4 ps at TT, 100.6 ps at FF (top-route-7: 143.6, 122.2 and 119.3 ps) | `make flat-timing-*` sessions on top-route-9, fab9aa3; top-rebuild-2 (flow of f467c8b to its timing ECO, then of 8d31ccf) in `make signoff` of 5b99415: 152.7, 107.7 and 99.7 ps; top-route-11's route ECO layout (SLVT trees, 1205cd2), func at SS only: 120.4 ps | open |
 | static IR drop | 1% tile, 2% top | tile passes; top passes (top-route-7: 1.16%, 8.1 mV, VSS; VDD 1.08%) | sign-off of tile-route-4 (90c37b3); sign-off run on top-route-9, started at fab9aa3 | met |
 | tile power | | 9.49 mW on the workload's stream; tile-route-5: 9.80 mW | sign-off of tile-route-4, 90c37b3; sign-off run of tile-route-5 (commit f303509, flow scripts as ef4e8fe) | measured |
 | idle and partial power | at most 15% and 55% of full load | idle 4.1% (7.745 mW), partial 44.3% (84.062 mW) of 189.835 mW (standard cells, SRAMs' 5.64 mW apart) | `make -j3 power-workloads` on the final netlists and SPEF of top-route-9 (its tile as tile-route-4), started at f467c8b | met |
@@ -248,10 +260,11 @@ is run against the locked figures as they stand.
 Open work, in order: the skew across tile registers, for which the
 unshared clock path below the trunk's root must fall by some 250 ps and
 the tiles come within some 10 ps of each other (`signoff/pending`):
-top-route-11 (SLVT clock trees) is to be finished, signed off and timed
-flat, and if its electrical ECO's route does not converge on the
-resistance-aware guides, as top-route-10's did not, the cause is to be
-found there first; the flat
+top-route-13 (SLVT trees, SRAM clock delay, tile trims) is to be
+finished, signed off and timed flat, with top-route-12 as the check on
+the trims; the core reset's retiming register, which top-route-13's
+tree clocked 209 ps after the pool registers that it feeds, is to be
+looked at first; the flat
 timing misses, which are port paths whose budget flat timing counts from
 the mean over all registers, and hold from the `jet_data` and scan
 inputs in shift mode (top-route-9: −21.6 ps at FF from `scan_in[0]` into
