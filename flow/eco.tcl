@@ -140,8 +140,9 @@ if {[info exists ::env(ECO_CLOCK_TRIM)]} {
 # The route ECO's delay buffers add about 40 ps each at SS (top-route-11:
 # 39.3 to 43.0 ps from input to output), and left that run's tile pins
 # 29.7 ps apart; the buffers of ECO_TILE_TRIM_CELLS span some 24 ps below
-# that. On that run's route ECO layout this took the pins from 30.3 to
-# 8.3 ps apart, in a study session on the same extraction.
+# that. In a study session on top-route-12's second route ECO layout, with
+# the timing ECO's own extraction, this cost and a gain of 0.1 ps took the
+# pins from 46.5 to 4.0 ps apart (the cost from the pins' mean, 7.0 ps).
 if {[info exists ::env(ECO_TILE_TRIM_PINS)]} {
   proc flavours {master} {
     foreach suffix {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R} {

@@ -109,7 +109,8 @@ foreach sram $::held_srams {
   # ps at FF), hold from bank 1 into u_head_words failed by 11.3 ps at FF,
   # and the route ECO put 484 hold buffers in the gap between the SRAMs,
   # where its detailed routes then converged slowly; the worst setup
-  # slack from the SRAMs was 272.2 ps at SS, into them 44.8 ps.
+  # slack from the SRAMs was 272.2 ps at SS, and hold into them 44.8 ps at
+  # FF.
   if {[info exists ::env(CTS_SRAM_DELAY_BUFFERS)]} {
     for {set step 1} {$step <= $::env(CTS_SRAM_DELAY_BUFFERS)} {incr step} {
       set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] clock_sram_${count}_delay$step]

@@ -36,13 +36,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# The gap between the SRAMs' pin edges holds the read mux, the first
-# broadcast register and the hold buffers of the SRAMs' inputs. At 24.192
-# um, top-route-11's second route ECO had 769 cells in the gap's band 20
-# to 30 um above the tile row at placement and 1,170 after the route
-# ECOs, and its detailed route left 480 of its 520 violations after four
-# iterations within 20 um of that band's middle (x 450 to 470 um, y 180 to
-# 190 um), where one worker then took some 9 minutes an iteration.
+# The gap between the SRAMs' pin edges holds the read mux and the first
+# broadcast register. At 24.192 um, top-route-11 had 769 cells in the
+# gap's band 20 to 30 um above the tile row at placement and 1,170 after
+# its route ECOs, most of them hold buffers on the SRAMs' read data, and
+# its second route ECO's detailed route left 480 of its 520 violations
+# after four iterations within 20 um of that band's middle (x 450 to 470
+# um, y 180 to 190 um), where one worker then took some 9 minutes an
+# iteration. At 36.288 um the placer filled the room (top-route-13: 1,097
+# cells there at placement, 37% of its area against 29%); the SRAM clock
+# delay below is what took the hold buffers out.
 export FLOOR_SRAM_GAP = 36.288
 # The SRAMs block M1 to M4, so the top's north band is 16.2 um taller than
 # the planned one (FLOOR_BAND_NORTH, which sizes the tile) to let the buses
@@ -105,8 +108,9 @@ export CTS_SRAM_BUFFER_AT = pin
 # Two delay buffers clock the SRAMs later, so that their read data need
 # no hold buffers (clock_balance.tcl). With three, top-route-13's tree on
 # the placement estimate gave hold from the SRAMs +77.0 ps and into them
-# +8.8 ps at FF (setup +352.6 ps from them at SS), and the route ECO's
-# hold margin is 10 ps; one buffer moves both by some 20 ps at FF.
+# +8.8 ps at FF (setup +352.6 ps from them at SS), under the route ECO's
+# hold margin of 10 ps; with two, +61.5 and +9.3 ps, the SRAMs' clock
+# pins 13 ps earlier at FF.
 export CTS_SRAM_DELAY_BUFFERS = 2
 export CTS_TRUNK_NDR = 0
 export CTS_FEED_STEP = 80
