@@ -211,8 +211,9 @@ row was written.
 (22) top-route-13 is the top from the floorplan with the SRAM gap of
 commit 090690f, and from its tree on with the SRAM clock delay of commit
 d4405f0 and the tile trims; its first route ECO added 242 hold buffers
-(top-route-11: 1,466), and its route was running when this row was
-written.
+(top-route-11: 1,466), and that route ECO's route converged in seven
+iterations (top-route-11's: 19); its second route ECO was running when
+this row was written.
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from

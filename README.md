@@ -221,8 +221,9 @@ to shorten that path were tried:
   buffers (two since commit d4405f0); top-route-13, the top from the
   floorplan with the gap widened to 36.288 µm (commit 090690f; the
   placer filled the extra room) and that delay, added 242 hold buffers
-  in its first route ECO against 1,466. Its first route ECO's detailed
-  route was running when this README was written.
+  in its first route ECO against 1,466, and that route ECO's detailed
+  route went to no violation in seven iterations, against nineteen. Its
+  later stages were running when this README was written.
 
 Each figure names its run in `runs/README.rst` and the commit whose RTL or
 flow that run read.
