@@ -202,12 +202,13 @@ if {[info exists ::env(ECO_TILE_TRIM_PINS)]} {
     return [list $low $high [expr {$high - $low + $distance}]]
   }
   set trim_pins [get_pins $::env(ECO_TILE_TRIM_PINS)]
-  set trim_cells {}
+  set trim_paths {}
   foreach pin $trim_pins {
     set cells [own_clock_cells [sta::sta_to_db_pin $pin]]
     puts "eco tile trim: [get_full_name $pin] own cells [lmap inst $cells {list [$inst getName] [[$inst getMaster] getName]}]"
-    lappend trim_cells {*}$cells
+    lappend trim_paths $cells
   }
+  set trim_cells [concat {*}$trim_paths]
   lassign [pin_spread $trim_pins] earliest latest
   puts [format "eco tile trim: %d pins, %.1f to %.1f ps at SS, spread %.1f ps" [llength $trim_pins] $earliest $latest [expr {$latest - $earliest}]]
   for {set step 0} {$step < 64} {incr step} {
@@ -238,8 +239,7 @@ if {[info exists ::env(ECO_TILE_TRIM_PINS)]} {
   }
   lassign [pin_spread $trim_pins] earliest latest
   puts [format "eco tile trim: pins now %.1f to %.1f ps at SS, spread %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
-  foreach pin $trim_pins {
-    set cells [own_clock_cells [sta::sta_to_db_pin $pin]]
+  foreach pin $trim_pins cells $trim_paths {
     puts [format "eco tile trim: %s at %.1f ps, %s" [get_full_name $pin] [get_property $pin arrival_max_rise] \
       [lmap inst $cells {[$inst getMaster] getName}]]
   }

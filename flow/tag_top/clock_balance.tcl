@@ -2,9 +2,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
 
-proc trunk_buffer {name x y input} {
+proc trunk_buffer {name x y input {master ""}} {
   global block buffer_master dbu
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  if {$master eq ""} {
+    set master $buffer_master
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
@@ -112,14 +115,9 @@ foreach sram $::held_srams {
   # slack from the SRAMs was 272.2 ps at SS, and hold into them 44.8 ps at
   # FF.
   if {[info exists ::env(CTS_SRAM_DELAY_BUFFERS)]} {
+    set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
     for {set step 1} {$step <= $::env(CTS_SRAM_DELAY_BUFFERS)} {incr step} {
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] clock_sram_${count}_delay$step]
-      $delay setLocation [expr {round($x * $dbu)}] [expr {round($trunk_y * $dbu)}]
-      $delay setPlacementStatus PLACED
-      [$delay findITerm A] connect $driver
-      set driver [odb::dbNet_create $block clock_sram_${count}_delay${step}_out]
-      $driver setSigType CLOCK
-      [$delay findITerm Y] connect $driver
+      set driver [trunk_buffer clock_sram_${count}_delay$step $x $trunk_y $driver $delay_master]
     }
   }
   [$sram findITerm clk] connect $driver
