@@ -222,7 +222,9 @@ to shorten that path were tried:
   floorplan with the gap widened to 36.288 µm (commit 090690f; the
   placer filled the extra room) and that delay, added 242 hold buffers
   in its first route ECO against 1,466, and that route ECO's detailed
-  route went to no violation in seven iterations, against nineteen.
+  route went to no violation in seven iterations, against nineteen
+  (`runs/first-pass/tag_top_route13_route_eco.png`, drawn by cell class
+  as the final layouts are; `runs/excerpts/top-route13-route-ecos.txt`).
   Its setup is worse, though: its second route ECO read −124.2 ps on
   the first one's extraction (top-route-11: −47.6 ps). Its later stages
   were running when this README was written.
