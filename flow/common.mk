@@ -5,7 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
 # threads are fixed, so that placement repeats from run to run
-export FLOW_THREADS := 8
+export FLOW_THREADS := 14
 
 # kit views
 export FLOW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

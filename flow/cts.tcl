@@ -7,20 +7,6 @@ set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS
 # levels put the gated branches within 20 ps of each other in the tile,
 # against 54 ps without.
 repair_clock_inverters
-# The clock gates that synthesis put in take the level's gate cell, where
-# it names one, before the tree is built around them.
-if {[info exists ::env(CTS_GATE_CELL)]} {
-  set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match ICG* $name] && $name ne $::env(CTS_GATE_CELL)} {
-      $inst swapMaster $gate_master
-      incr swapped
-    }
-  }
-  puts "clock gates: $swapped to $::env(CTS_GATE_CELL)"
-}
 set tree_nets {}
 set trunk flow/$::env(FLOW_DESIGN)/clock_trunk.tcl
 if {[file exists $trunk]} {

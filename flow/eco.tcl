@@ -28,224 +28,9 @@ proc faster {master} {
   }
   return ""
 }
-# Clock cells keep their flavour too: a faster buffer in one branch moves
-# its registers ahead of the rest, and the tile's timing ECO had swapped 19
-# of its tree's buffers so (tile-route-4), which spread the registers'
-# arrivals.
-proc drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
 set block [ord::get_db_block]
 set before {}
 set original {}
-
-# Clock leaves of a level that sets ECO_CLOCK_TRIM: a buffer that drives
-# only registers' clock pins and whose registers see the clock more than
-# ECO_CLOCK_TRIM ps before the latest leaf's (mean late arrival) goes to a
-# slower flavour, the one that brings it nearest that leaf without passing
-# it. A flavour swap keeps every wire. The tree builder's leaves stood
-# 25 ps apart in the tile on the placement estimate, the most of its
-# registers' spread.
-set trimmed [dict create]
-if {[info exists ::env(ECO_CLOCK_TRIM)]} {
-  proc slower_flavour {master} {
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-      if {[string match *$from $master]} {
-        return [string range $master 0 end-[string length $from]]$to
-      }
-    }
-    return ""
-  }
-  proc leaf_arrival {inst} {
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
-      }
-    }
-    set total 0.0
-    set count 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {![[$load getMaster] isSequential]} {
-        return ""
-      }
-      set total [expr {$total + [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
-      incr count
-    }
-    return [expr {$count ? $total / $count : ""}]
-  }
-  set leaves [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || ![drives_clock $inst]} {
-      continue
-    }
-    set arrival [leaf_arrival $inst]
-    if {$arrival ne ""} {
-      dict set leaves [$inst getName] $arrival
-    }
-  }
-  set arrivals [dict values $leaves]
-  set target [tcl::mathfunc::max {*}$arrivals]
-  set threshold $::env(ECO_CLOCK_TRIM)
-  puts [format "eco clock trim: %d leaves, mean arrivals %.1f to %.1f ps" [dict size $leaves] [tcl::mathfunc::min {*}$arrivals] $target]
-  dict for {name arrival} $leaves {
-    if {$target - $arrival <= $threshold} {
-      continue
-    }
-    set inst [$block findInst $name]
-    set from [[$inst getMaster] getName]
-    set best $from
-    set best_gap [expr {$target - $arrival}]
-    set master $from
-    while {[set master [slower_flavour $master]] ne ""} {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-      set gap [expr {$target - [leaf_arrival $inst]}]
-      if {$gap >= -$threshold / 2.0 && abs($gap) < abs($best_gap)} {
-        set best $master
-        set best_gap $gap
-      }
-    }
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
-    if {$best ne $from} {
-      dict set trimmed $name $from
-      puts [format "eco clock trim: %s %s to %s, %.1f ps early to %.1f" $name $from $best [expr {$target - $arrival}] $best_gap]
-    }
-  }
-  set arrivals [lmap name [dict keys $leaves] {leaf_arrival [$block findInst $name]}]
-  puts [format "eco clock trim: %d leaves slower, mean arrivals now %.1f to %.1f ps" [dict size $trimmed] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
-# Clock pins of hardened blocks, at a level that names them in
-# ECO_TILE_TRIM_PINS: each pin's own clock cells (those that drive toward
-# it alone, from the pin back to the first net with more than one load)
-# take, one change at a time, whichever master lowers a cost most, while a
-# change gains more than ECO_TILE_TRIM_GAIN ps: the pins' spread at SS plus
-# their mean distance above the earliest, since with only the spread no
-# change counted while several pins stood at one end (top-route-11). A
-# cell may take another flavour of its master, which keeps every wire;
-# where the stage may resize (FLOW_ECO_SIZES), a buffer may also take any
-# master of ECO_TILE_TRIM_CELLS, which eco_apply.tcl places and routes.
-# The route ECO's delay buffers add about 40 ps each at SS (top-route-11:
-# 39.3 to 43.0 ps from input to output), and left that run's tile pins
-# 29.7 ps apart; the buffers of ECO_TILE_TRIM_CELLS span some 24 ps below
-# that. In a study session on top-route-12's second route ECO layout, with
-# the timing ECO's own extraction, this cost and a gain of 0.1 ps took the
-# pins from 46.5 to 4.0 ps apart (the cost from the pins' mean, 7.0 ps).
-if {[info exists ::env(ECO_TILE_TRIM_PINS)]} {
-  proc flavours {master} {
-    foreach suffix {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R} {
-      if {[string match *$suffix $master]} {
-        set base [string range $master 0 end-[string length $suffix]]
-        return [lmap other {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R} {expr {"$base$other"}}]
-      }
-    }
-    return [list $master]
-  }
-  proc trim_candidates {inst} {
-    set master [[$inst getMaster] getName]
-    set candidates [flavours $master]
-    if {(![info exists ::env(FLOW_ECO_SIZES)] || $::env(FLOW_ECO_SIZES)) && [string match BUF* $master]
-        && [info exists ::env(ECO_TILE_TRIM_CELLS)]} {
-      set candidates [lsort -unique [concat $candidates $::env(ECO_TILE_TRIM_CELLS)]]
-    }
-    return [lsearch -all -inline -not -exact $candidates $master]
-  }
-  # the pin's own clock cells, nearest the pin first
-  proc own_clock_cells {iterm} {
-    set cells {}
-    set net [$iterm getNet]
-    while {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "" || [[$driver getMaster] isBlock]
-          || ([[$driver getMaster] isSequential] && ![string match ICG* [[$driver getMaster] getName]])} {
-        break
-      }
-      lappend cells $driver
-      set input ""
-      foreach candidate [$driver getITerms] {
-        if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK"} {
-          set input $candidate
-        }
-      }
-      if {$input eq ""} {
-        break
-      }
-      set net [$input getNet]
-    }
-    return $cells
-  }
-  # the spread, the cost of a change: the spread, and the pins' mean
-  # distance above the earliest, so that one of several pins at the late
-  # end counts too, and the pins come down to the earliest
-  proc pin_spread {pins} {
-    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-    set low [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
-    set distance [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $low}]
-    return [list $low $high [expr {$high - $low + $distance}]]
-  }
-  set trim_pins [get_pins $::env(ECO_TILE_TRIM_PINS)]
-  set trim_paths {}
-  foreach pin $trim_pins {
-    set cells [own_clock_cells [sta::sta_to_db_pin $pin]]
-    puts "eco tile trim: [get_full_name $pin] own cells [lmap inst $cells {list [$inst getName] [[$inst getMaster] getName]}]"
-    lappend trim_paths $cells
-  }
-  set trim_cells [concat {*}$trim_paths]
-  lassign [pin_spread $trim_pins] earliest latest
-  puts [format "eco tile trim: %d pins, %.1f to %.1f ps at SS, spread %.1f ps" [llength $trim_pins] $earliest $latest [expr {$latest - $earliest}]]
-  for {set step 0} {$step < 64} {incr step} {
-    lassign [pin_spread $trim_pins] earliest latest cost
-    set best ""
-    set best_cost [expr {$cost - $::env(ECO_TILE_TRIM_GAIN)}]
-    foreach inst $trim_cells {
-      set from [[$inst getMaster] getName]
-      foreach to [trim_candidates $inst] {
-        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$to] 0]
-        lassign [pin_spread $trim_pins] low high trial
-        if {$trial < $best_cost} {
-          set best [list $inst $from $to $low $high]
-          set best_cost $trial
-        }
-      }
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$from] 0]
-    }
-    if {$best eq ""} {
-      break
-    }
-    lassign $best inst from to low high
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$to] 0]
-    if {![dict exists $trimmed [$inst getName]]} {
-      dict set trimmed [$inst getName] $from
-    }
-    puts [format "eco tile trim: %s %s to %s, spread %.1f to %.1f ps" [$inst getName] $from $to [expr {$latest - $earliest}] [expr {$high - $low}]]
-  }
-  lassign [pin_spread $trim_pins] earliest latest
-  puts [format "eco tile trim: pins now %.1f to %.1f ps at SS, spread %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
-  foreach pin $trim_pins cells $trim_paths {
-    puts [format "eco tile trim: %s at %.1f ps, %s" [get_full_name $pin] [get_property $pin arrival_max_rise] \
-      [lmap inst $cells {[$inst getMaster] getName}]]
-  }
-  report_worst_slack -max
-  report_worst_slack -min
-}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set swapped {}
   foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$::env(ECO_SETUP_MARGIN)}]] {
@@ -260,7 +45,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
       set master [$inst getMaster]
       set target [faster [$master getName]]
-      if {$target eq "" || [$master isBlock] || [$master isSequential] || [drives_clock $inst]} {
+      if {$target eq "" || [$master isBlock] || [$master isSequential]} {
         continue
       }
       dict set swapped [$inst getName] $target
@@ -703,9 +488,9 @@ if {[info exists ::env(ECO_HOLD_TARGET)]} {
 
 # one line a change: an instance and its new master, or a new cell
 set swaps [open $::env(FLOW_OUT) w]
-foreach name [lsort [dict keys [dict merge $trimmed $before]]] {
+foreach name [lsort [dict keys $before]] {
   set master [[[$block findInst $name] getMaster] getName]
-  if {$master ne [dict get [dict merge $trimmed $before] $name]} {
+  if {$master ne [dict get $before $name]} {
     puts $swaps [list $name $master]
   }
 }

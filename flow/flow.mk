@@ -99,7 +99,7 @@ $(BUILD)/route_eco.odb: $(BUILD)/route_eco_repair.odb flow/detail_route.tcl $(LO
 $(BUILD)/route_eco2_extracted.spef: $(BUILD)/route_eco.odb flow/extract.tcl $(LOADER)
 	$(call stage,flow/extract.tcl,$<,$@)
 
-$(BUILD)/route_eco2_repair.odb: $(BUILD)/route_eco.odb $(BUILD)/route_eco2_extracted.spef flow/route_eco.tcl flow/check_guides.tcl flow/clock_repair.tcl $(wildcard flow/$(LEVEL)/clock_offset.tcl) $(TIMING_DEPENDS) $(LOADER)
+$(BUILD)/route_eco2_repair.odb: $(BUILD)/route_eco.odb $(BUILD)/route_eco2_extracted.spef flow/route_eco.tcl flow/check_guides.tcl flow/clock_repair.tcl $(TIMING_DEPENDS) $(LOADER)
 	$(call stage,flow/route_eco.tcl,$<,$@,FLOW_SPEF=$(BUILD)/route_eco2_extracted.spef FLOW_ECO_ROUND=2)
 
 $(BUILD)/route_eco2.odb: $(BUILD)/route_eco2_repair.odb flow/detail_route.tcl $(LOADER)

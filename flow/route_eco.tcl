@@ -54,8 +54,8 @@ flow_global_route -start_incremental
 # drivers, early port registers are delayed, and the leaves still over
 # are split. Sizing keeps a net's parasitics and a split does not, so the
 # port registers are measured between the two.
-# A second round (FLOW_ECO_ROUND = 2) leaves the clock alone but for the
-# tile trims below, and repairs timing with the level's plain hold margin.
+# A second round (FLOW_ECO_ROUND = 2) leaves the clock alone and repairs
+# timing only, with the level's plain hold margin.
 set first_round [expr {![info exists ::env(FLOW_ECO_ROUND)] || $::env(FLOW_ECO_ROUND) == 1}]
 source flow/clock_repair.tcl
 if {$first_round && [info exists ::env(CLOCK_LEAF_SLEW)]} {
@@ -73,19 +73,11 @@ if {$first_round && [info exists ::env(CLOCK_LEAF_SLEW)]} {
 # This comes after the incremental router has started, which routes only
 # the nets that change while it runs: two trim nets made before it had no
 # guides and stayed open (top-route-3).
-# A level that sets CTS_TRIM_ROUNDS trims its tiles' pins in that many
-# rounds, the later ones on the extraction of the layout that the earlier
-# trims were routed on: top-route-11's first round took its delay buffers
-# for 32 ps, and on the next extraction they added 39 to 43 ps.
 set offset flow/$::env(FLOW_DESIGN)/clock_offset.tcl
-set trim_rounds [expr {[info exists ::env(CTS_TRIM_ROUNDS)] ? $::env(CTS_TRIM_ROUNDS) : 1}]
-set eco_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
-if {[file exists $offset] && ($first_round || $eco_round <= $trim_rounds)} {
+if {$first_round && [file exists $offset]} {
   source $offset
-  trim_tiles {} [expr {$first_round ? "clock_trim" : "clock_trim$eco_round"}]
-  if {$first_round} {
-    balance_clock {}
-  }
+  trim_tiles {}
+  balance_clock {}
   report_worst_slack -max
   report_worst_slack -min
 }

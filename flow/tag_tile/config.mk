@@ -36,15 +36,8 @@ export ROUTE_LAYERS = M2-M6
 export ROUTE_CLOCK_LAYERS = M4-M6
 
 # clock tree
-# The tree is built of SLVT buffers and clock gates: every ps of the
-# tile's insertion delay is unshared clock path in the top's timing, on
-# which the OCV derates count. On the placement estimate the LVT tree put
-# the registers at a mean of 266.2 ps at SS with 67.1 ps of skew with OCV;
-# SLVT buffers, root and gates 206.4 ps and 53.2 ps (runs/top-route.rst,
-# clock tree flavour studies).
-export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
-export CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 export HOLD_MARGIN = 15
@@ -52,7 +45,3 @@ export HOLD_MARGIN = 15
 # routing
 export ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4-M6 0.2
 export SETUP_MARGIN = 10
-
-# The timing ECO first slows clock leaves whose registers see the clock
-# more than 3 ps before the latest leaf's (flow/eco.tcl).
-export ECO_CLOCK_TRIM = 3

@@ -2,12 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
 
-proc trunk_buffer {name x y input {master ""}} {
+proc trunk_buffer {name x y input} {
   global block buffer_master dbu
-  if {$master eq ""} {
-    set master $buffer_master
-  }
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
@@ -106,20 +103,6 @@ foreach sram $::held_srams {
     set x [expr {[$pin xCenter] / double($dbu)}]
   }
   set driver [trunk_buffer clock_sram_$count $x $trunk_y $net]
-  # CTS_SRAM_DELAY_BUFFERS of CTS_DELAY_BUFFER after it clock the SRAM
-  # later: on top-route-11's first route, the SRAMs took the clock 241 ps
-  # before the registers that their read data go to (509.0 against 750.5
-  # ps at FF), hold from bank 1 into u_head_words failed by 11.3 ps at FF,
-  # and the route ECO put 484 hold buffers in the gap between the SRAMs,
-  # where its detailed routes then converged slowly; the worst setup
-  # slack from the SRAMs was 272.2 ps at SS, and hold into them 44.8 ps at
-  # FF.
-  if {[info exists ::env(CTS_SRAM_DELAY_BUFFERS)]} {
-    set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-    for {set step 1} {$step <= $::env(CTS_SRAM_DELAY_BUFFERS)} {incr step} {
-      set driver [trunk_buffer clock_sram_${count}_delay$step $x $trunk_y $driver $delay_master]
-    }
-  }
   [$sram findITerm clk] connect $driver
   puts "clock trunk: [$sram getName] behind clock_sram_$count on [$net getName], beside [[lindex $nearest 1] getName]"
   incr count

@@ -132,15 +132,6 @@ proc insert_delay {side name location} {
   if {[info exists ::balance_legalized] && $::balance_legalized} {
     set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
-    # The resizer appends a number to the name that it is given; the
-    # buffer takes the plain name again, so that a step can be undone.
-    if {[$block findInst $name] eq "NULL"} {
-      set made [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
-      if {![string match ${name}* [$made getName]]} {
-        error "clock balance: the loads' driver [$made getName] is not the new buffer $name"
-      }
-      $made rename $name
-    }
     return 1
   }
   delay_ahead $name [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}] $loads
@@ -194,9 +185,9 @@ proc remove_delay {name} {
 
 # The tiles' clock pins are brought up to the latest one: an early tile's
 # gate gets delay buffers ahead of its clock pin, one a round, while it is
-# more than 0.6 of a step (or CTS_TRIM_THRESHOLD) early. The target stays
-# the first round's latest pin, because chasing a pin that a buffer has
-# just made latest walked all pins 60 ps later in eight rounds. On the routed layout the pins of tiles
+# more than 0.6 of a step early. The target stays the first round's latest
+# pin, because chasing a pin that a buffer has just made latest walked all
+# pins 60 ps later in eight rounds. On the routed layout the pins of tiles
 # 4 to 7 came 33 to 95 ps after the others (top-route-3), where the
 # placement estimate had them within 2 ps.
 proc tile_pin_arrivals {corner} {
@@ -210,12 +201,9 @@ proc tile_pin_arrivals {corner} {
   return $arrivals
 }
 
-proc trim_tiles {estimate {prefix clock_trim}} {
+proc trim_tiles {estimate} {
   set block [ord::get_db_block]
   set step [expr {$::env(CTS_TRIM_STEP) * 1e-12}]
-  # CTS_TRIM_THRESHOLD (ps) lets a pin less early than 0.6 of a step take
-  # a buffer, where the timing ECO can then take some delay out again
-  set threshold [expr {[info exists ::env(CTS_TRIM_THRESHOLD)] ? $::env(CTS_TRIM_THRESHOLD) * 1e-12 : 0.6 * $step}]
   set target {}
   for {set round 0} {$round < 8} {incr round} {
     uplevel #0 $estimate
@@ -232,11 +220,11 @@ proc trim_tiles {estimate {prefix clock_trim}} {
       [expr {([tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]) * 1e12}]]
     set trimmed 0
     for {set position 0} {$position < 16} {incr position} {
-      if {$target - [lindex $arrivals $position] < $threshold} {
+      if {$target - [lindex $arrivals $position] < 0.6 * $step} {
         continue
       }
       set gate [$block findInst "u_tile_gates.tiles\\\[$position\\\].u_gate.u_icg"]
-      delay_ahead ${prefix}_${position}_$round {*}[$gate getLocation] [list [$gate findITerm CLK]]
+      delay_ahead clock_trim_${position}_$round {*}[$gate getLocation] [list [$gate findITerm CLK]]
       incr trimmed
     }
     if {!$trimmed} {

@@ -36,17 +36,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# The gap between the SRAMs' pin edges holds the read mux and the first
-# broadcast register. At 24.192 um, top-route-11 had 769 cells in the
-# gap's band 20 to 30 um above the tile row at placement and 1,170 after
-# its route ECOs, most of them hold buffers on the SRAMs' read data, and
-# its second route ECO's detailed route left 480 of its 520 violations
-# after four iterations within 20 um of that band's middle (x 450 to 470
-# um, y 180 to 190 um), where one worker then took some 9 minutes an
-# iteration. At 36.288 um the placer filled the room (top-route-13: 1,097
-# cells there at placement, 37% of its area against 29%); the SRAM clock
-# delay below is what took the hold buffers out.
-export FLOOR_SRAM_GAP = 36.288
+export FLOOR_SRAM_GAP = 24.192
 # The SRAMs block M1 to M4, so the top's north band is 16.2 um taller than
 # the planned one (FLOOR_BAND_NORTH, which sizes the tile) to let the buses
 # pass under them.
@@ -73,60 +63,34 @@ export PLACE_PADDING = 1
 export PLACE_MAX_WIRE = 160
 export ROUTE_LAYERS = M2-M7
 export ROUTE_CLOCK_LAYERS = M4-M7
-# ROUTE_GRT_FLAGS is passed to every global route of the flow, the
-# incremental ones too (flow_global_route in flow/load.tcl). With
-# -resistance_aware the trunk's nets take the upper layers: the tile gates
-# stood 313 to 341 ps below the root at SS on the estimate, against 414 to
-# 559 ps without (runs/top-route.rst, trunk routing studies). The route
-# ECO's setup repair then stopped with GRT-0703 at its first move unless
-# it kept its buffers (ECO_SETUP_REPAIR_ARGS, flow/route_eco.tcl).
-export ROUTE_GRT_FLAGS = -resistance_aware
-export ECO_SETUP_REPAIR_ARGS = -skip_buffer_removal
+# ROUTE_GRT_FLAGS, when set in the environment, is passed to every global
+# route of the flow, the incremental ones too (flow_global_route in
+# flow/load.tcl); unset, the router runs as
+# it did for top-route-9. top-route-10 is run with -resistance_aware, and
+# with ECO_SETUP_REPAIR_ARGS=-skip_buffer_removal for the route ECO's
+# setup repair (flow/route_eco.tcl), which stopped with GRT-0703 without it.
 
-# clock tree: a trunk for the tile gates, balanced against the top's tree.
-# Trunk, tile gates, tree and clock gates are SLVT, as in the tile: on the
-# placement estimate of top-route-10's placement the tile gates stood 320
-# to 326 ps below the root at SS with LVT and 239 to 244 ps so, with 41.5
-# and 34.4 ps of skew with OCV between them (runs/top-route.rst, clock tree
-# flavour studies).
-export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
-export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
+# clock tree: a trunk for the tile gates, balanced against the top's tree
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 # The tree's root nets are built without the tree builder's non-default
 # rule: with it, the incremental router inside the repairs stopped with an
 # edge usage of 65535 (GRT-0228).
 export CTS_NDR = none
-export CTS_TILE_GATE = ICGx5_ASAP7_75t_SL
-export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_TILE_GATE = ICGx4_ASAP7_75t_L
+export CTS_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
 # The run of record, top-route-3, was built with the SRAM clock buffers at
 # the pins' x and the trunk at the default rule. top-route-4 (stopped in
 # its detailed route for time) tried CTS_SRAM_BUFFER_AT = driver and
 # CTS_TRUNK_NDR = 1.
 export CTS_SRAM_BUFFER_AT = pin
-# Two delay buffers clock the SRAMs later, so that their read data need
-# no hold buffers (clock_balance.tcl). With three, top-route-13's tree on
-# the placement estimate gave hold from the SRAMs +77.0 ps and into them
-# +8.8 ps at FF (setup +352.6 ps from them at SS), under the route ECO's
-# hold margin of 10 ps; with two, +61.5 and +9.3 ps, the SRAMs' clock
-# pins 13 ps earlier at FF.
-export CTS_SRAM_DELAY_BUFFERS = 2
 export CTS_TRUNK_NDR = 0
 export CTS_FEED_STEP = 80
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 # delay of one CTS_DELAY_BUFFER at SS, ps, for trimming the tiles' pins
-# and the port registers' clock, as the route ECO's session reads it; on
-# the extraction after its route, top-route-11's trims before the tile
-# gates read 39.3 to 43.0 ps from input to output
 export CTS_TRIM_STEP = 32
-# Tile pins are trimmed in both route ECO rounds, from 16 ps early: a
-# buffer too many is taken back by the timing ECO's tile trim below,
-# which has 0 to 23.5 ps less delay for each (BUFx4_ASAP7_75t_R down to
-# BUFx6f_ASAP7_75t_SL on top-route-11's extraction). Less than 16 ps is
-# for the flavours of the tile gates.
-export CTS_TRIM_THRESHOLD = 16
-export CTS_TRIM_ROUNDS = 2
 export TILE_LATENCY = $(TILE_ABSTRACT)/tag_tile_slow.latency
 export HOLD_MARGIN = 10
 # Scan links between flops of far apart clock branches need hold buffers,
@@ -159,8 +123,7 @@ ROUTE_ECO = 2
 # at SS, with groups of sinks at most 40 um long.
 export CLOCK_LEAF_SLEW = 50
 export CLOCK_LEAF_SPAN = 40
-# The repair's leaf buffers are of the tree's flavour.
-export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_SL
+export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 # Registers on port paths within 50 ps of their clock's mean arrival at
 # every corner (sign-off's clocks check): early ones are delayed to within
 # 25 ps at SS. Resets and scan ports have no port budget.
@@ -196,15 +159,6 @@ export ECO_HOLD_TARGET = 3
 # +2.82 ps at FF on the tile's views and -4.5 ps in flat timing, with
 # every tile's own parasitics.
 ECO_LAST_HOLD_TARGET = 12
-# Both timing ECOs first bring the tiles' clock pins together (eco.tcl):
-# after the route ECO, top-route-11's pins stood 29.7 ps apart at SS, the
-# delay buffers being one 39 to 43 ps step each, and its tile registers
-# 120.4 ps apart with OCV in flat timing. The first ECO may give the
-# delay buffers other masters, which are placed and routed; the last one
-# changes flavours only, after the last route of the whole layout.
-export ECO_TILE_TRIM_PINS = u_tile_*/core_clk
-export ECO_TILE_TRIM_GAIN = 0.1
-export ECO_TILE_TRIM_CELLS = $(foreach size,x2 x3 x4 x4f x5 x6f,$(foreach vt,SL L R,BUF$(size)_ASAP7_75t_$(vt)))
 
 # Electrical ECO after the timing ECO (eco_slew.tcl), against the same
 # slew target. On top-route-6 every pin over it had 150 ps of setup slack
