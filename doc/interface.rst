@@ -246,33 +246,34 @@ byte   content
 ====== =====================================================================
 
 A frame bit in bytes 1 to 4 abandons the open frame and starts a new one.
-Bytes outside a frame are forwarded as they come. During a ring reset the node
-drives 0 on ``ring_out_data`` and ``ring_out_frame``. An unmapped address reads
-0 and ignores writes, and bits that a register lacks read 0.
+Bytes outside a frame are forwarded as they come. Once a ring reset has acted
+(`Resets`_), the node drives 0 on ``ring_out_data`` and ``ring_out_frame``. An
+unmapped address reads 0 and ignores writes, and bits that a register lacks
+read 0.
 
 Register map
 ~~~~~~~~~~~~
 
-================= ====== ================================================================
-address           access content
-================= ====== ================================================================
-0x000 to 0x01F    RW     SRAM buffer, byte i holds bits 8i+7 : 8i of a 256-bit word
-0x020             RW     SRAM word address, bits 5:0
-0x021             W      command: 0x01 write the buffer into the shadow word at the
-                         address, 0x02 read the shadow word at the address into the
-                         buffer, 0x03 arm; other values are ignored
-0x022             R      ring status, see below
-0x023             R      core status, see `Core status`_
-0x024             R      dropped headers, saturating at 255
-0x025             R      dropped constituents, saturating at 255
-0x026             R      ignored run boundaries, saturating at 255
-0x027             R      rejected ring writes, saturating at 255
-0x100 + 32(l−1)   RW     layer l = 1 to 4, channel o = 0 to 7: byte b = 0 bias bits 7:0,
-+ 4o + b                 1 bias bits 15:8, 2 scale, 3 shift (bits 4:0)
-0x180 + b         RW     layer 5, the same four bytes
-0x200 + i         RW     threshold of mass bin i = 0 to 15
-0x210 to 0x212    RW     shift_pt, shift_eta, shift_phi (bits 3:0)
-================= ====== ================================================================
+================= =========== ================================================================
+address           access      content
+================= =========== ================================================================
+0x000 to 0x01F    RW          SRAM buffer, byte i holds bits 8i+7 : 8i of a 256-bit word
+0x020             RW          SRAM word address, bits 5:0
+0x021             W, reads 0  command: 0x01 write the buffer into the shadow word at the
+                              address, 0x02 read the shadow word at the address into the
+                              buffer, 0x03 arm; other values are ignored
+0x022             R           ring status, see below
+0x023             R           core status, see `Core status`_
+0x024             R           dropped headers, saturating at 255
+0x025             R           dropped constituents, saturating at 255
+0x026             R           ignored run boundaries, saturating at 255
+0x027             R           rejected ring writes, saturating at 255
+0x100 + 32(l−1)   RW          layer l = 1 to 4, channel o = 0 to 7: byte b = 0 bias bits 7:0,
++ 4o + b                      1 bias bits 15:8, 2 scale, 3 shift (bits 4:0)
+0x180 + b         RW          layer 5, the same four bytes
+0x200 + i         RW          threshold of mass bin i = 0 to 15
+0x210 to 0x212    RW          shift_pt, shift_eta, shift_phi (bits 3:0)
+================= =========== ================================================================
 
 The parameter registers (0x100 to 0x212) are the shadow set. They have no
 reset and keep their values through both resets.
@@ -284,7 +285,9 @@ bit  meaning
 ==== ==================================================================
 0    a command is in flight to the core
 1    the last command was refused, by the ring or by the core; a write to
-     the command register that the ring rejects counts as a refused command
+     the command register that the ring rejects counts as a refused command.
+     When a command's response arrives, the bit shows its outcome, in place
+     of an earlier rejection
 2    locked: shadow writes and commands are rejected
 3    every shadow parameter register has been written since the ring
      reset or since the core-reset bit last rose in the ring's copy of the
@@ -300,8 +303,9 @@ The ring holds a request (command, address and buffer) until the core
 acknowledges it, and the core holds its response (outcome, core status and
 read data) until the ring drops the request. With no command waiting, the
 ring sends a status request, so the ring's copy of the core status
-(registers 0x023 to 0x026) is renewed about every 30 ns at 200 MHz. Each response shows
-the core's state after the request was executed.
+(registers 0x023 to 0x026) is renewed about every 30 ns at 200 MHz, and
+outside resets a read shows the core's state of at most 50 ns before. Each
+response shows the core's state after the request was executed.
 
 The ring is *locked* while no response has arrived since the ring reset,
 while an arm is in flight, and while the last response shows a pending or a
@@ -340,7 +344,8 @@ swap pending, or one running, is ignored and counted.
 The swap takes effect with the first header accepted after the run boundary
 (sampled at a later edge). That jet and every later one use the new set,
 weights and parameters alike, and the jets before it the old set. The swap is
-running until the decision of that first jet. The active feature shifts,
+running until edge h + 110 of that first jet, when it reaches the decision
+stage, which is before its decision leaves. The active feature shifts,
 convolution parameters, head parameters and thresholds are copied from the
 shadow registers as that jet reaches each stage, so the ring must not change
 them meanwhile, which the lock ensures.
@@ -355,9 +360,9 @@ bit  meaning
 ==== ==================================================================
 0    core reset seen: set by a core reset, cleared by the next swap
 1    swap pending
-2    swap running
+2    swap running: from the swap to edge h + 110 of its first jet
 3    current set: the bank that the newest swap made active
-4    set valid: a swap has taken effect at the decision stage since the
+4    set valid: set at edge h + 110 of the first jet of a swap since the
      last core reset; until then no jet passes
 5    every word of the shadow bank has been written since the last swap
      or core reset
@@ -376,27 +381,34 @@ reset            minimum length effect
                                 the jets in flight, the core side of the handshake,
                                 the counters, the pending and running swap and the set
                                 valid flag. Sets the core-reset status bit and makes
-                                bank 0 active. The shadow registers, the ring and the
-                                SRAM contents are kept.
-``ring_rst_n``   8 ring cycles  Clears the ring node, the open frame, the ring side of
-                                the handshake, the ring's copy of the core status and
-                                its counter, and the register-written marks. The core
-                                also clears a pending swap, so no swap follows until
-                                the ring arms again. The shadow registers, the SRAM
-                                buffer and address, and a running swap are kept.
+                                bank 0 active. The shadow registers, the active
+                                parameter copies, the ring and the SRAM contents are
+                                kept.
+``ring_rst_n``   8 ring cycles  Clears the ring node and ring status bit 1, the open
+                                frame, the ring side of the handshake, the ring's copy
+                                of the core status and its counter, and the
+                                register-written marks. The core also clears a
+                                pending swap, so no swap follows until the ring arms
+                                again. The shadow registers, the SRAM buffer and
+                                address, and a running swap are kept.
 ================ ============== ========================================================
 
-Both resets assert asynchronously and act on the logic within two cycles of
-their own clock. Each is released three cycles after its pin rises and the
-logic runs from the fourth. A ring byte sampled after ``ring_rst_n`` falls is
-never executed, so a frame that the reset cuts writes nothing, while a frame
-whose data byte came before the fall completes. A word on ``jet_data``, a run boundary or a ring
-byte sampled at one of the first four edges of its clock after the reset pin
-rises is ignored and not counted. One sampled at the fifth edge or later is
-taken. A request that the ring holds through a core reset is executed as a
-new one, 16 core cycles after the reset ends, so that a response acknowledged
-just before the reset is not rewritten while the ring still reads it. The
-core executes no request while it sees the ring in reset.
+Both resets assert asynchronously, and the ports follow them from the third
+edge of their own clock after the pin falls. A decision due at one of the
+first three core edges after ``core_rst_n`` falls still leaves. The ring node
+still forwards the bytes sampled at the first two ring edges after
+``ring_rst_n`` falls, and answers a read among them, but executes no write
+whose data byte is sampled after the fall. A frame that the reset cuts
+therefore writes nothing, while a frame whose data byte came before the fall
+completes. Each reset is released at the fourth edge of its clock after its
+pin rises, and the logic runs from the fifth. A word on ``jet_data``, a run
+boundary or a ring byte sampled at one of the first four edges of its clock
+after the reset pin rises is ignored and not counted (a ring byte is not
+forwarded either). One sampled at the fifth edge or later is taken. A request
+that the ring holds through a core reset is executed as a new one, 16 core
+cycles after the reset ends, so that a response acknowledged just before the
+reset is not rewritten while the ring still reads it. The core executes no
+request while it sees the ring in reset.
 
 Tile ports
 ----------
