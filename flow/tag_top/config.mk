@@ -65,10 +65,8 @@ export ROUTE_LAYERS = M2-M7
 export ROUTE_CLOCK_LAYERS = M4-M7
 # ROUTE_GRT_FLAGS, when set in the environment, is passed to every global
 # route of the flow, the incremental ones too (flow_global_route in
-# flow/load.tcl); unset, the router runs as
-# it did for top-route-9. top-route-10 is run with -resistance_aware, and
-# with ECO_SETUP_REPAIR_ARGS=-skip_buffer_removal for the route ECO's
-# setup repair (flow/route_eco.tcl), which stopped with GRT-0703 without it.
+# flow/load.tcl), and ECO_SETUP_REPAIR_ARGS to the route ECO's setup
+# repair (flow/route_eco.tcl); both are unset here.
 
 # clock tree: a trunk for the tile gates, balanced against the top's tree
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
@@ -81,10 +79,9 @@ export CTS_CLUSTER_DIAMETER = 25
 export CTS_NDR = none
 export CTS_TILE_GATE = ICGx4_ASAP7_75t_L
 export CTS_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
-# The run of record, top-route-3, was built with the SRAM clock buffers at
-# the pins' x and the trunk at the default rule. top-route-4 (stopped in
-# its detailed route for time) tried CTS_SRAM_BUFFER_AT = driver and
-# CTS_TRUNK_NDR = 1.
+# The SRAM clock buffers stand at the pins' x, and the trunk is routed at
+# the default rule (top-route-4, stopped in its detailed route for time,
+# tried CTS_SRAM_BUFFER_AT = driver and CTS_TRUNK_NDR = 1).
 export CTS_SRAM_BUFFER_AT = pin
 export CTS_TRUNK_NDR = 0
 export CTS_FEED_STEP = 80
