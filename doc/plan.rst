@@ -226,9 +226,14 @@ branches against each other.
 The SRAMs hang on the trunk beside the nearest tile gate, not on the top's
 tree. Their inputs need 50 ps of hold, and on the tree builder's own macro
 tree they were clocked after the registers that drive them. On the trunk
-they see the clock about as early as the tile pins, some 200 ps before the
-top's registers, which their read data (218 ps after the clock) and their
-input paths both allow.
+they see the clock before the top's registers: on the final layout at SS
+at 1,122.5 ps (bank 0) and 1,044.8 ps (bank 1), against a mean of 1,200.4
+ps at the registers of their read data. Their inputs then meet hold with
+15.5 ps to spare at FF. The read data, which leaves 218 ps after the
+clock, keeps 245 ps of setup slack at SS but needs hold buffers: 531 of
+them lie in bank 1's read data cone, 438 at its pins
+(``flow/study/sram_clock.tcl`` on rebuild-3's final layout,
+runs/top-route.rst).
 
 Resets
 ------
@@ -299,16 +304,18 @@ the outline solved with the planned band.
 
 The north band holds both SRAMs at its centre (33.25 × 46.8 µm each), their
 pin edges facing a gap of 24.2 µm that holds the read mux and the first
-broadcast register. Around them sit the broadcast registers, the sequencer,
-the pool, the head, the decision stage, the ring node and the parameter
-registers. The south band holds the input stage, the sorter and the rotator
-at its centre and the feature registers of each tile. The broadcast word is
-registered at the SRAM gap and again at the middle of each half of the row,
-so every tile receives it after the same number of registers and no stage
-crosses more than about 210 µm. The feature distribution and the pool's
-channel select follow the same rule. The flow holds the half registers of
-the broadcast word and the pool's four channel selects at those places
-during global placement, since the placer alone pulled them to the SRAMs.
+broadcast register. A gap of 36.3 µm was tried, and the placer filled the
+extra room with more logic (runs/top-route.rst, top-route-13). Around them sit
+the broadcast registers, the sequencer, the pool, the head, the decision
+stage, the ring node and the parameter registers. The south band holds the
+input stage, the sorter and the rotator at its centre and the feature
+registers of each tile. The broadcast word is registered at the SRAM gap and
+again at the middle of each half of the row, so every tile receives it after
+the same number of registers and no stage crosses more than about 210 µm. The
+feature distribution and the pool's channel select follow the same rule. The
+flow holds the half registers of the broadcast word and the pool's four
+channel selects at those places during global placement, since the placer
+alone pulled them to the SRAMs.
 
 Tiles route on M1 to M6 and have their supply pins on M6 straps. The top
 routes on M1 to M7, with only M7 over the tiles, and its power grid has M7

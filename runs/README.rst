@@ -54,6 +54,7 @@ top-gr-study2 top   805629b GR        (19)                         0        not 
 top-route-11b top   805629b route ECO (20)                         0        not run            top-route.rst
 top-route-12  top   805629b route ECO (21)                         0        not run            top-route.rst
 top-route-13  top   805629b floorplan (22)                                                     top-route.rst
+rebuild-3     both  805629b routed    −20.5    −84.8     +7.2 (23) 0        0                  top-route.rst
 ============= ===== ======= ========= ======== ========= ========= ======== ======= ========== =================
 
 The CI run ci-1 is ``.ci/run`` on a clean clone with an empty HOME: it
@@ -205,15 +206,25 @@ read for where its violations lie (top-route.rst).
 
 (21) top-route-12 is top-route-11 from its first route ECO layout with
 the tile trims of commit 7ec7238; its timing ECO brought the tile pins
-from 46.5 to 11.2 ps apart at SS, and its route was running when this
-row was written.
+from 46.5 to 11.2 ps apart at SS; its route stood at one violation after
+49 iterations when the session ended, and the run has no final layout (its
+databases were lost with the machine).
 
 (22) top-route-13 is the top from the floorplan with the SRAM gap of
 commit 090690f, and from its tree on with the SRAM clock delay of commit
 d4405f0 and the tile trims; its first route ECO added 242 hold buffers
 (top-route-11: 1,466), and that route ECO's route converged in seven
-iterations (top-route-11's: 19); its second route ECO was running when
-this row was written.
+iterations (top-route-11's: 19); its second route ECO read setup −124.2
+ps and its route converged in seven iterations; its timing ECO was
+running when the session ended, and the run has no final layout (its
+databases were lost with the machine).
+
+(23) rebuild-3 is one ``make signoff`` of both levels from an empty build
+folder in a fresh clone of commit f1de7b7 (the flow of top-rebuild-2,
+at 14 threads) on a new machine. Its setup and hold are the top's final
+stage's report at SS, as top-rebuild-2's, every one of whose logged
+figures it repeats; ⟨R3NOTE⟩ (top-route.rst,
+excerpts/rebuild3-make-signoff.txt).
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
 RTL as it stood before commit 550c45c, with LANES = 32, which differs from
