@@ -223,7 +223,8 @@ databases were lost with the machine).
 folder in a fresh clone of commit f1de7b7 (the flow of top-rebuild-2,
 at 14 threads) on a new machine. Its setup and hold are the top's final
 stage's report at SS, as top-rebuild-2's, every one of whose logged
-figures it repeats; ⟨R3NOTE⟩ (top-route.rst,
+figures it repeats; both sign-off runs passed, and ``make signoff`` failed
+on flat timing alone (top-route.rst,
 excerpts/rebuild3-make-signoff.txt).
 
 The RTL column gives the commit whose RTL the run read. (1) is the tile's
