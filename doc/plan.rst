@@ -331,7 +331,8 @@ is in its frame, and an empty jet drives no broadcast and reads no
 convolution word, so idle crossings cost little more than the clock trunk and
 the always-on control. Inside the tile seven clock gates cover 99% of the
 flops, and about 95% of the top's flops sit behind its 325 clock gates. The
-power of the three workloads is not measured yet.
+power of the three workloads is measured on the final netlists and
+parasitics by the project's power check; the README gives the figures.
 
 RTL freeze
 ----------
